@@ -1,0 +1,172 @@
+Cuckoo-REG interface specification
+==================================
+
+This document gives what is seen at the ports and registers of ``cuckoo_reg``.
+The function behind them is given in the Cuckoo-REG specification.
+
+Ports
+-----
+
+========================= ===== ====== ========= ==================================================
+port                      dir   width  clock     function
+========================= ===== ====== ========= ==================================================
+``clk``                   in    1                core clock, 1.066667 ns
+``rst_n``                 in    1      ``clk``   core reset, active low
+``cfg_clk``               in    1                register-port clock, 5.0 ns, asynchronous to ``clk``
+``cfg_rst_n``             in    1      cfg_clk   register-port reset, active low
+``trans_in_valid``        in    1      ``clk``   transmitted beat is valid
+``trans_in_line_start``   in    1      ``clk``   first beat of a line
+``trans_in_swath_start``  in    1      ``clk``   first beat of a swath (with a line start)
+``trans_in_data``         in    128    ``clk``   eight unsigned 16-bit pixels, pixel 0 in [15:0]
+``refl_in_*``             in    131    ``clk``   reflected channel, as ``trans_in_*``
+``trans_out_valid``       out   1      ``clk``   output beat is valid
+``trans_out_line_start``  out   1      ``clk``   first beat of an output line
+``trans_out_swath_start`` out   1      ``clk``   first beat of the first line of a swath
+``trans_out_data``        out   128    ``clk``   transmitted pixels, delayed by ``L``; 0 when not valid
+``refl_out_*``            out   131    ``clk``   resampled reflected channel, as ``trans_out_*``
+``fit_valid``             out   1      ``clk``   fit record at the queue head
+``fit_ready``             in    1      ``clk``   the record is taken in a cycle with both high
+``fit_data``              out   96     ``clk``   fit record; 0 when ``fit_valid`` is low
+``cfg_req``               in    1      cfg_clk   request, held until ``cfg_ack`` rises
+``cfg_write``             in    1      cfg_clk   1 for a write
+``cfg_addr``              in    8      cfg_clk   byte address
+``cfg_wdata``             in    32     cfg_clk   write data
+``cfg_ack``               out   1      cfg_clk   acknowledge
+``cfg_rdata``             out   32     cfg_clk   read data, valid while ``cfg_ack`` is high
+``test_mode``             in    1                scan test mode (reset bypass)
+``scan_en``               in    1                scan shift enable
+``scan_in``               in    9                chain inputs; chain 8 is on ``cfg_clk``
+``scan_out``              out   9                chain outputs
+========================= ===== ====== ========= ==================================================
+
+Every output is driven by a register. In ``func`` mode ``test_mode`` and
+``scan_en`` are 0. The pixel streams have no backpressure.
+
+Pixel streams
+-------------
+
+A line is accepted on a beat with ``trans_in_valid`` and
+``trans_in_line_start`` high when no accepted line is in progress, and it
+occupies the 256 cycles that begin with that beat. The reflected marks must
+equal the transmitted marks in every cycle. Each accepted line appears on both
+outputs exactly ``L`` = 312 cycles later as 256 consecutive valid beats, with
+``line_start`` on the first and ``swath_start`` on the first when the input
+line carried it. Lines may follow each other with no gap. The output never
+depends on the gap between lines.
+
+Fit record
+----------
+
+========= ====== =============================================================
+bits      field  content
+========= ====== =============================================================
+[31:0]    offset fitted offset, signed, 16 fractional bits, pixels
+[63:32]   shear  fitted shear, signed, 16 fractional bits, pixels per 1,024
+[79:64]   line   number of the line, counted from 0 after ``rst_n``, wrapping
+[87:80]   mask   bit ``s`` set when segment ``s``'s shift was absorbed
+[88]      flag   valid drop in the line
+[89]      flag   early line start in the line
+[90]      flag   mark mismatch in the line
+[91]      flag   applied fit was clamped for the resampler
+[92]      flag   the line started a swath
+[93]      flag   means-only line: its shifts were not used
+[94]      flag   a record was dropped since the previous record entered the queue
+[95]      flag   an update of this line saturated
+========= ====== =============================================================
+
+The record of a line enters the queue 296 cycles after the line's first beat.
+The queue holds two records. ``fit_valid`` is high while the queue holds a
+record, and ``fit_data`` shows the oldest one and holds steady until it is
+taken. A record is taken at a rising edge with ``fit_valid`` and ``fit_ready``
+high. When a record arrives at a full queue, it enters only if the head is
+taken in the same cycle; otherwise it is dropped. Mask bits and the solver
+saturation flag are 0 in a flagged line.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``cfg_clk``. The master raises
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, holds
+them until ``cfg_ack`` rises, and then lowers ``cfg_req``. The block lowers
+``cfg_ack`` after it sees ``cfg_req`` low. A new request may be raised once
+``cfg_ack`` is low. ``cfg_rdata`` changes only in the ``cfg_clk`` cycle in
+which ``cfg_ack`` rises, and holds otherwise. For a read it is the register's
+value at the access. For a write it is 0.
+
+Every ``cfg_*`` input is registered on ``cfg_clk``. The request crosses to
+``clk`` through a two-stage synchronizer, the access is done in the ``clk``
+domain, and the core's acknowledge crosses back through a two-stage
+synchronizer. ``cfg_ack`` rises 2 to 6 ``cfg_clk`` cycles after the
+``cfg_clk`` edge that samples ``cfg_req`` high (12 for a ``FORGET`` write),
+and falls 2 to 6 ``cfg_clk`` cycles after the edge that samples it low.
+
+Registers
+---------
+
+Addresses are byte addresses. A register holds 32 bits, and bits not listed
+read 0. An address that is not listed, or not a multiple of 4, reads 0, ignores
+writes and is acknowledged. A write to a read-only register is ignored and
+acknowledged.
+
+======= ================== ====== ============== ======================================================
+address register           access reset          content
+======= ================== ====== ============== ======================================================
+0x00    ``ID``             RO     0x43520100 +   [31:8] design identifier 0x435201, [7:0] ``LAG_COUNT``
+                                  ``LAG_COUNT``
+0x04    ``CONTROL``        RW     0x00000004     [3:0] ``SAMPLE_SHIFT``
+0x08    ``FORGET``         RW     0x0000FAE1     [16:0] forgetting factor, 16 fractional bits, clamped to
+                                                 [0x08000, 0x10000] when written (0.98 at reset)
+0x0C    ``SEGMENT_ENABLE`` RW     0x000000FF     [7:0] one bit a segment
+0x10    ``SHIFT_MIN``      RW     -(LAG_COUNT-2) [7:0] signed pixels, read back sign-extended
+0x14    ``SHIFT_MAX``      RW     LAG_COUNT-2    [7:0] signed pixels, read back sign-extended
+0x18    ``STATUS``         W1C    0              sticky flags, below
+0x1C    ``LINE_COUNT``     RO     0              accepted lines, wrapping
+0x20    ``ERROR_COUNT``    RO     0              flagged lines, wrapping
+0x24    ``DROP_COUNT``     RO     0              dropped fit records, wrapping
+0x28    ``FIT_OFFSET``     RO     0              offset of the last record written to the queue or dropped
+0x2C    ``FIT_SHEAR``      RO     0              shear of the last record written to the queue or dropped
+======= ================== ====== ============== ======================================================
+
+``STATUS`` bits:
+
+=== ==========================================================================
+bit flag
+=== ==========================================================================
+0   valid drop in an accepted line
+1   early line start in an accepted line
+2   mark mismatch in any cycle
+3   fit record dropped
+4   centered sample limited to [-127, 127]
+5   lag accumulator saturated (enabled segment, line not means-only)
+6   solver saturation in a line that was not flagged
+7   applied fit clamped
+=== ==========================================================================
+
+A write of 1 to a ``STATUS`` bit clears it. When a flag sets in the cycle of
+such a write, the flag stays set. A line's flags are set in ``STATUS`` by the
+time its record enters the queue. ``LINE_COUNT`` increments in the cycle after
+a line is accepted, ``ERROR_COUNT`` when a flagged line ends, and the fit
+registers and ``DROP_COUNT`` when the record is written or dropped.
+
+Where requests meet
+-------------------
+
+============================================== ================================================
+case                                           outcome
+============================================== ================================================
+a ``STATUS`` write of 1 in the cycle a flag    the flag stays set
+sets
+a configuration write that takes effect in     the line uses the old value, later lines the new
+the cycle of an accepted line start
+a fit record due while the queue is full       dropped, unless the head is taken in that cycle
+and the head is taken in that cycle            the record enters the queue
+a request while ``rst_n`` is asserted          it waits, and is carried out after the reset
+an access in progress when ``rst_n`` asserts   abandoned and carried out again after the reset
+a write whose ``cfg_ack`` rises before         undone by the reset
+``rst_n`` is released
+``cfg_rst_n`` while a request is in progress   carried out whole or not at all; ``cfg_ack`` and
+                                               ``cfg_rdata`` are cleared
+a line start in the first cycle after          accepted
+``rst_n`` ends
+two counters incremented in one cycle          each counts its own event; the order is free
+============================================== ================================================

@@ -1,0 +1,409 @@
+Cuckoo-REG specification
+========================
+
+Cuckoo-REG registers the reflected-light swath of one sensor strip onto its
+transmitted-light swath. Every ``clk`` cycle it takes one beat of eight 16-bit
+pixels on each channel. It measures the shift between the channels in eight
+segments of each line, fits an offset and a shear to those shifts by recursive
+least squares, and resamples the reflected line with that fit. Both channels
+leave the block at one fixed latency, and each line also produces a 96-bit fit
+record. The block is one flat level, ``cuckoo_reg``, built in ASAP7 at
+937.5 MHz with six ``fakeram_256x128`` SRAMs.
+
+The ports and registers are specified in the Cuckoo-REG interface
+specification. This document specifies the function, the arithmetic, the
+pipeline, the resets, and the floorplan, clocking and power plan. The
+reference model in ``model/`` is bit-exact to it.
+
+Terms
+-----
+
+A *beat* is one cycle's eight pixels of one channel. Pixel 0 of a beat is bits
+[15:0] and is the leftmost. A *line* is 256 beats (2,048 pixels). A line is
+divided into eight *segments* of 32 beats. A *swath* is a sequence of lines
+that begins with a line whose first beat carries ``swath_start``.
+
+``D`` is (``LAG_COUNT`` - 1)/2. ``LAG_COUNT`` is odd and is 7, 9 or 11; the
+block is built with 9 unless the size measurement in the run records says
+otherwise.
+
+``RNA(x)`` rounds a real value to the nearest integer, with ties away from
+zero. ``sat_n(x)`` clamps an integer to the signed n-bit range. ``>>>`` is an
+arithmetic right shift, which rounds towards minus infinity.
+
+Line framing
+------------
+
+The framing logic looks at the transmitted marks. A beat is the first beat of
+an accepted line when ``trans_in_valid`` and ``trans_in_line_start`` are both
+high and no accepted line is in progress. The accepted line then occupies
+exactly 256 cycles beginning with that beat, so that beat ``b`` of the line is
+the input of the ``b``-th cycle after it. A line start 256 cycles after an
+accepted one is therefore accepted as the next line.
+
+A line is *flagged* when any of the following occurs in one of its 256 cycles:
+
+* ``trans_in_valid`` is low (valid drop);
+* ``trans_in_line_start`` is high in any beat other than beat 0 (early line
+  start); that line start is not accepted;
+* any reflected mark differs from the transmitted mark of the same name
+  (mark mismatch).
+
+A mark mismatch outside accepted lines sets the ``STATUS`` mark flag but flags
+no line. Beats outside accepted lines are ignored and produce no output. The
+pixel data of every beat of an accepted line is used as presented, whatever
+``valid`` is in that cycle.
+
+A flagged line is still carried through and output, and it produces a fit
+record. Its shifts are not given to the solver and its segment means are not
+kept.
+
+A line is *means-only* when its first beat carries ``trans_in_swath_start``,
+when it is the first accepted line since ``rst_n``, or when the previous
+accepted line was flagged. A means-only line gathers segment means, and its
+shifts are not used.
+
+Binning and centering
+---------------------
+
+Each beat gives four binned samples per channel. Sample ``k`` of beat ``b`` is
+``x[4b+k] = pixel[2k] + pixel[2k+1]``, an unsigned 17-bit value. A line has
+1,024 samples per channel, and segment ``s`` holds samples 128s to 128s+127.
+
+The segment mean of a channel is the sum of the segment's 128 samples shifted
+right by 7 (floor), an unsigned 17-bit value. The block keeps one mean per
+channel and segment (16 means). At the end of a line that is not flagged, the
+16 means of that line replace the kept means. Reset sets the kept means to 0.
+
+A sample is centered with the kept mean of its channel and segment (from the
+last well-formed line)::
+
+    c = sat_8((x - mean) >>> SAMPLE_SHIFT), limited to [-127, 127]
+
+``SAMPLE_SHIFT`` is ``CONTROL[3:0]``. The range is symmetric so that negation
+is exact. A sample that is limited sets the ``STATUS`` sample saturation flag.
+Let ``t[n]`` be the centered transmitted samples and ``r[n]`` the centered
+reflected samples of the line, with ``r[n] = 0`` for ``n < 0`` and ``n > 1023``
+(samples outside the accepted line are zero).
+
+Correlator
+----------
+
+The correlator has ``LAG_COUNT`` lanes. Lane ``j`` computes the correlation at
+lag ``d = j - D``. The reflected samples enter negated, because reflected
+contrast is inverted. For beat ``b`` the lane's beat sum is::
+
+    sum4(b, d) = t[4b]*(-r[4b+d]) + t[4b+1]*(-r[4b+1+d])
+               + t[4b+2]*(-r[4b+2+d]) + t[4b+3]*(-r[4b+3+d])
+
+Each product is exact (8 by 8 bits signed) and the beat sum is exact (18 bits).
+The lane accumulator is 16 bits, signed and saturating. At the first beat of a
+segment it is loaded with ``sat_16(sum4)``, and at every other beat of the
+segment it becomes ``sat_16(acc + sum4)``. After the segment's last beat it
+holds ``C_s(d)``. An accumulator that saturates in an enabled segment of a line
+that is not means-only sets the ``STATUS`` accumulator saturation flag.
+
+The lag window holds 1 + 2 ceil((``LAG_COUNT`` - 1)/8) reflected beats around
+the current transmitted beat: three beats at 7 and 9 lanes, five at 11. It
+waits for the beat after the current one (two at 11 lanes), which is why the
+pipeline has one lag-window cycle (two at 11 lanes).
+
+Peak finder
+-----------
+
+For each segment the peak finder takes the lane values ``C(j)`` and finds
+``j*``, the lane with the largest value, taking the lowest index on a tie. A
+segment whose ``j*`` is 0 or ``LAG_COUNT`` - 1 (an edge lane) is rejected. An
+all-zero segment has a tie over every lane, so it is rejected at lane 0.
+
+Otherwise, with ``a = C(j*-1)``, ``b = C(j*)`` and ``c = C(j*+1)``, the
+parabolic vertex is refined as::
+
+    den   = 2b - a - c                     (at least 1, because a < b and c <= b)
+    frac  = RNA(256 * (c - a) / den)       (in [-256, 256])
+    shift = 512 * (j* - D) + frac          (pixels, 8 fractional bits)
+
+The shift is in pixels, because one binned sample is two pixels. It is positive
+when the reflected content lies to the right of the transmitted content.
+
+A segment's shift is *accepted* when the line is not means-only, the segment's
+bit of ``SEGMENT_ENABLE`` is 1, the segment was not rejected, and
+``256 * SHIFT_MIN <= shift <= 256 * SHIFT_MAX``. ``SHIFT_MIN`` and ``SHIFT_MAX``
+are signed 8-bit pixel counts, by default -(``LAG_COUNT`` - 2) and
++(``LAG_COUNT`` - 2). The refined shift can reach plus and minus
+(``LAG_COUNT`` - 2) pixels.
+
+Solver
+------
+
+The solver fits ``y = offset + shear * u`` to the accepted shifts by recursive
+least squares with a forgetting factor. Segment ``s`` has the regressor
+``(1, u)`` with ``u = (s - 3.5)/4``, the segment's centre in units of 1,024
+pixels from the line's centre. Accepted shifts are absorbed in segment order.
+
+Formats
+~~~~~~~
+
+Every quantity is a signed 32-bit word unless stated.
+
+============== ============ =====================================================
+quantity       fraction     meaning
+============== ============ =====================================================
+offset, shear  16 bits      the state, in pixels (shear: pixels per 1,024 pixels)
+p00, p01, p11  24 bits      the symmetric 2 by 2 matrix P
+u8             3 bits       8u = 2s - 7, in [-7, 7]
+y              16 bits      the shift, 256 * shift (8 to 16 fractional bits)
+lambda         16 bits      forgetting factor from ``FORGET``, unsigned 17 bits
+inv_lambda     29 bits      RNA(2^45 / lambda), in [2^29, 2^30]
+rec            29 bits      reciprocal of the denominator
+============== ============ =====================================================
+
+``mul(a, b, k) = sat_32(RNA(a * b / 2^k))`` is the product of two words taken
+at full width, rounded to nearest with ties away from zero and saturated.
+``add(a, b) = sat_32(a + b)`` and ``sub(a, b) = sat_32(a - b)``. Every
+saturation in an update is noted for the line's solver saturation flag.
+
+State
+~~~~~
+
+The initial state is offset = shear = 0, p00 = p11 = 2^28 (16.0) and p01 = 0.
+It is set by ``rst_n`` and when a means-only line that carries
+``swath_start`` is reached: the fit of that line is already the initial state.
+
+Update
+~~~~~~
+
+For an accepted shift of segment ``s``, with ``P`` and the state as left by
+the previous update:
+
+1. Forgetting. If p00 > 2^29 or p11 > 2^29 (32.0), the update uses
+   lambda = 65,536 and inv_lambda = 2^29 (no forgetting), which bounds P.
+   Otherwise it uses the line's lambda and inv_lambda.
+2. Gain::
+
+       a0  = add(p00, mul(p01, u8, 3))
+       a1  = add(p01, mul(p11, u8, 3))
+       q   = add(a0, mul(a1, u8, 3))
+       den = add(q, lambda * 2^8); if den < 2^23 then den = 2^23
+       rec = min(2^31 - 1, (floor(2^54 / den) + 1) >> 1)
+       k0  = mul(a0, rec, 29)
+       k1  = mul(a1, rec, 29)
+
+3. Covariance::
+
+       g   = mul(rec, inv_lambda, 29)
+       p00 = sub(mul(p00, inv_lambda, 29), mul(mul(a0, a0, 24), g, 29))
+       p01 = sub(mul(p01, inv_lambda, 29), mul(mul(a0, a1, 24), g, 29))
+       p11 = sub(mul(p11, inv_lambda, 29), mul(mul(a1, a1, 24), g, 29))
+
+4. State, with ``y = shift * 2^8``::
+
+       e      = sub(y, add(offset, mul(shear, u8, 3)))
+       offset = add(offset, mul(k0, e, 24))
+       shear  = add(shear, mul(k1, e, 24))
+
+All right-hand sides use the values from before the update. Steps 2 and 3 do
+not depend on the shift, so the hardware computes them for the next segment as
+soon as the previous update is done and commits them only if that segment's
+shift is accepted.
+
+Lines
+~~~~~
+
+The *fit* of a line is the state after the line's last accepted shift, or the
+state before the line when it has none. For a flagged line the fit is the state
+before the line, and the state is left there: the hardware saves the state
+before each line's first update and restores it when the line ends flagged,
+because the line's first seven segments are absorbed before the flag is known.
+
+Resampler
+---------
+
+The resampler computes the reflected output line from the line's own reflected
+pixels ``R[0..2047]`` and its fit. The applied fit is limited so that the
+source lies within 16 pixels of the output pixel at both line ends::
+
+    offset_a = clamp(offset, -16 * 2^16, 16 * 2^16)
+    limit    = 16 * 2^16 - |offset_a|
+    shear_a  = clamp(shear, -limit, limit)
+
+A line whose applied fit differs from its fit has the clamp flag in its fit
+record. The source position of output pixel ``x`` has 26 fractional bits::
+
+    pos(x) = x * 2^26 + offset_a * 2^10 + shear_a * x - ((shear_a * 2047) >>> 1)
+    i      = pos(x) >>> 26
+    f      = (pos(x) >>> 18) & 255
+    out[x] = (R[clip(i)] * (256 - f) + R[clip(i + 1)] * f + 128) >> 8
+
+where ``clip`` limits an index to [0, 2047], so that a source outside the line
+takes the edge pixel. This is ``p(x) = x + offset + shear (x - 1023.5)/1024``
+with the half-pixel term rounded down. The hardware steps ``pos`` by
+``8 * (2^26 + shear_a)`` per beat, which gives exactly these values. Eight
+interpolation lanes produce one output beat per cycle.
+
+Outputs
+-------
+
+Both channels leave the block at latency ``L`` = 312 cycles: beat ``b`` of a
+line accepted with its first beat in cycle ``a`` appears on the outputs in
+cycle ``a + b + L``. For each of its 256 beats ``*_out_valid`` is high;
+``*_out_line_start`` is high on beat 0; ``*_out_swath_start`` is high on beat 0
+when the line's first beat carried ``trans_in_swath_start``.
+``trans_out_data`` is the transmitted input beat unchanged, and
+``refl_out_data`` is the resampled reflected beat (pixel ``x = 8b + m`` in bits
+[16m+15:16m]). In every other cycle the output marks and data are 0.
+
+The fit record of a line is written into the fit queue in cycle ``a + F``
+with ``F`` = 296. Its contents are given in the interface specification. The
+queue holds two records and drives ``fit_valid`` and ``fit_data`` from its
+head, so ``fit_valid`` never depends on ``fit_ready`` in the same cycle. A
+record that arrives when the queue is full and is not emptied in that cycle is
+dropped. ``DROP_COUNT`` is incremented, the ``STATUS`` overflow flag is set,
+and the next record that enters the queue carries the dropped-before flag.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The longest path to the output is the fit of the line's last segment.
+
+================================================ ========
+step, for the last beat of a line                cycles
+================================================ ========
+last beat, relative to the line's first beat     255
+input register, binning, centering               3
+lag window                                       1
+products, beat sum, accumulation                 3
+peak finder                                      16
+solver state update and fit register             8
+fit hand-over, resampler and output register     10
+margin held for layout                           16
+total, which is ``L``                            312
+================================================ ========
+
+At 11 lanes the lag window takes one more cycle, which the margin absorbs.
+``L`` does not depend on the solver's exact latency: the fit waits in a
+pending register and moves into the resampler when the resampler starts that
+line, so a fit that is early cannot change the line still being resampled.
+
+Configuration
+-------------
+
+Configuration registers are in the ``clk`` domain and are sampled once per
+line, at the cycle in which the line is accepted, and that copy travels with the
+line through every unit. A write that takes effect in the same cycle as a line
+is accepted applies from the next line. ``FORGET`` is clamped to [32,768,
+65,536] when written, and its reciprocal ``inv_lambda`` is computed by a
+sequential divider in the register file. The write takes effect, for both
+values together, when the divider is done (34 cycles after the access starts),
+and the access is acknowledged then.
+
+Resets
+------
+
+Both resets are active low. Each passes a two-stage synchronizer on its own
+clock, for assertion as well as release, so that every register sees a reset
+that is timed like any other input. Every register is reset synchronously or
+not at all, because the ASAP7 scan flops have no asynchronous reset. The
+synchronized reset is also ORed into the enable of every clock gate, so that
+registers behind a closed gate are cleared too. In ``test_mode`` the
+synchronizers are bypassed by the reset pins.
+
+The ``clk`` domain is in reset at a rising ``clk`` edge when ``rst_n`` was low
+at the rising edge two cycles earlier. At such an edge every pipeline valid
+bit, the input registers, the line tracker, the kept means, the solver state,
+the fit queue, the output registers, the register file (to its reset values)
+and the counters are cleared. A line in progress is dropped and produces no
+further output and no fit record. The SRAM contents are not cleared, because a
+line reads only words written after it was accepted. A beat is taken only when
+the domain is out of reset at its own edge and the next one. No register
+access starts while the domain is in reset. The core's acknowledge is not
+cleared by ``rst_n``. An access in progress (a ``FORGET`` divide) is abandoned,
+and the waiting request is carried out after the reset ends.
+
+``cfg_rst_n`` clears only the ``cfg_clk`` side of the register port: the
+request register, the acknowledge synchronizer, ``cfg_ack`` and ``cfg_rdata``.
+The address, write and data registers have no reset and hold while the request
+register is high, so a request cut short by ``cfg_rst_n`` is carried out whole
+or not at all.
+
+============= ======================= ================================================
+reset         minimum length          what sets it
+============= ======================= ================================================
+``rst_n``     32 ``clk`` cycles       two synchronizer cycles, plus the longest delay
+                                      from an access to ``cfg_ack`` (about three
+                                      ``cfg_clk`` cycles, 16 ``clk`` cycles), so that
+                                      every write whose ``cfg_ack`` rises before
+                                      ``rst_n`` is released is undone by it
+``cfg_rst_n`` 4 ``cfg_clk`` cycles    two synchronizer cycles, plus the time for the
+                                      core to see the request fall and lower its
+                                      acknowledge (four ``clk`` cycles), so that no
+                                      acknowledge is stale after the reset
+============= ======================= ================================================
+
+Both clocks run during reset. At power-up both resets are asserted for at
+least these lengths. A write whose ``cfg_ack`` rises after ``rst_n`` is
+released is kept.
+
+Modes and test
+--------------
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift``
+(both high, both clocks at 10 ns). Full scan uses ``SDFHx*`` flops, which are
+swapped in after the floorplan and stitched by location after global placement
+into nine chains. Chains 0 to 7 hold the ``clk`` domain and run west to east,
+and chain 8 holds the ``cfg_clk`` domain, so no chain crosses clocks. No chain
+ends on a synchronizer's first stage, and the reset synchronizers are the only
+flops outside the chains. Clock gates are ``ICGx*`` cells behind the
+``clock_gate`` wrapper, with their test enable on ``scan_en``. They cover each
+correlator lane, the solver's banks, the resampler and the buffer staging
+registers.
+
+Memories
+--------
+
+Each SRAM is single-port, 256 words of 128 bits, behind the wrapper
+``sram_256x128``, the only module that names the kit cell. The design uses
+read data only in the cycle after a read, because the wrapper's model returns
+unknown data after a cycle without a read.
+
+Both buffers are free-running circular memories. A row is two beats, an even
+and an odd word at one address of a pair. Rows are written on even cycles of a
+free-running phase and read on odd cycles, so no SRAM sees a read and a write
+in one cycle. The transmitted delay line is one pair, 512 beats deep, read at a
+fixed distance behind its write pointer. The reflected buffer is two pairs with
+rows interleaved between them (row ``r`` in pair ``r mod 2``), 1,024 beats
+deep. In each odd cycle the resampler can read one row from each pair, two
+words a cycle, which is twice what an unsheared line consumes.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, long side west to east, sized so that the
+scan netlist's cells and the six SRAMs fill 54% of the core. The SRAMs
+(16.72 by 84.0 um each, 8,427 um2 together) stand in one row along the south
+core edge, flush with it, as three mirrored pairs whose pin edges face a
+shared channel of at least 12 um. From west to east they are the transmitted
+pair, reflected pair A and reflected pair B. The input registers sit on the
+west edge, the correlator lanes in the west region and the north band, the
+peak finder, solver, register file and fit queue in the north band near their
+pins, the resampler beside the reflected pairs and the output registers on the
+east edge. Pixel inputs are on the west edge, pixel outputs on the east edge,
+and the register port, fit record, clocks, resets and test ports on the north
+edge. The outline figures derived from the measured cell area are kept in the
+run records and fixed at RTL freeze.
+
+Clocking and power
+------------------
+
+The clock enters on the north edge near the middle and runs as a short trunk on
+the upper signal layers to a buffered tree. At SS the insertion delay is at
+most 350 ps to every register, clock gate and SRAM clock pin, and the skew is
+within 80 ps over the registers and SRAM clock pins. Clock gates are not
+counted in skew, because a gate leads its registers by its own delay; their
+gating checks cover them. The SRAM clock pins hang on the register tree.
+
+The power grid has M1 and M2 rails, M5 straps over the core and across the
+SRAMs (which picks up their M4 supply pins), M6 and M7 straps, and an M8 and M9
+mesh. The block's supply pins are its M9 straps, fed by the top level. Signals
+and clocks route on M2 to M7. Static IR drop stays within 2% on each rail with
+3.5 mW for each SRAM.
