@@ -114,8 +114,9 @@ address register           access reset          content
 0x00    ``ID``             RO     0x43520100 +   [31:8] design identifier 0x435201, [7:0] ``LAG_COUNT``
                                   ``LAG_COUNT``
 0x04    ``CONTROL``        RW     0x00000004     [3:0] ``SAMPLE_SHIFT``
-0x08    ``FORGET``         RW     0x0000FAE1     [16:0] forgetting factor, 16 fractional bits, clamped to
-                                                 [0x08000, 0x10000] when written (0.98 at reset)
+0x08    ``FORGET``         RW     0x0000FAE1     [16:0] forgetting factor, 16 fractional bits; the written
+                                                 word, unsigned, is clamped to [0x08000, 0x10000]
+                                                 (0.98 at reset)
 0x0C    ``SEGMENT_ENABLE`` RW     0x000000FF     [7:0] one bit a segment
 0x10    ``SHIFT_MIN``      RW     -(LAG_COUNT-2) [7:0] signed pixels, read back sign-extended
 0x14    ``SHIFT_MAX``      RW     LAG_COUNT-2    [7:0] signed pixels, read back sign-extended
@@ -136,7 +137,7 @@ bit flag
 1   early line start in an accepted line
 2   mark mismatch in any cycle
 3   fit record dropped
-4   centered sample limited to [-127, 127]
+4   centered sample limited to [-127, 127] (line not means-only)
 5   lag accumulator saturated (enabled segment, line not means-only)
 6   solver saturation in a line that was not flagged
 7   applied fit clamped
@@ -166,7 +167,8 @@ a write whose ``cfg_ack`` rises before         undone by the reset
 ``rst_n`` is released
 ``cfg_rst_n`` while a request is in progress   carried out whole or not at all; ``cfg_ack`` and
                                                ``cfg_rdata`` are cleared
-a line start in the first cycle after          accepted
-``rst_n`` ends
+a line start in the first cycle in which the   accepted
+``clk`` domain is out of reset (the third
+cycle after ``rst_n`` is first sampled high)
 two counters incremented in one cycle          each counts its own event; the order is free
 ============================================== ================================================

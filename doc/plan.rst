@@ -44,8 +44,8 @@ accepted one is therefore accepted as the next line.
 A line is *flagged* when any of the following occurs in one of its 256 cycles:
 
 * ``trans_in_valid`` is low (valid drop);
-* ``trans_in_line_start`` is high in any beat other than beat 0 (early line
-  start); that line start is not accepted;
+* ``trans_in_line_start`` is high in any beat other than beat 0, whatever
+  ``trans_in_valid`` is (early line start); that line start is not accepted;
 * any reflected mark differs from the transmitted mark of the same name
   (mark mismatch).
 
@@ -81,7 +81,9 @@ last well-formed line)::
     c = sat_8((x - mean) >>> SAMPLE_SHIFT), limited to [-127, 127]
 
 ``SAMPLE_SHIFT`` is ``CONTROL[3:0]``. The range is symmetric so that negation
-is exact. A sample that is limited sets the ``STATUS`` sample saturation flag.
+is exact. A sample that is limited in a line that is not means-only sets the
+``STATUS`` sample saturation flag. (A means-only line after a reset is
+centered with means of 0 and is expected to limit.)
 Let ``t[n]`` be the centered transmitted samples and ``r[n]`` the centered
 reflected samples of the line, with ``r[n] = 0`` for ``n < 0`` and ``n > 1023``
 (samples outside the accepted line are zero).
@@ -167,8 +169,9 @@ State
 ~~~~~
 
 The initial state is offset = shear = 0, p00 = p11 = 2^28 (16.0) and p01 = 0.
-It is set by ``rst_n`` and when a means-only line that carries
-``swath_start`` is reached: the fit of that line is already the initial state.
+It is set by ``rst_n``, and when a line whose first beat carries
+``swath_start`` is accepted, whether or not that line is later flagged. The
+fit of such a line is the initial state.
 
 Update
 ~~~~~~
@@ -185,16 +188,20 @@ the previous update:
        a1  = add(p01, mul(p11, u8, 3))
        q   = add(a0, mul(a1, u8, 3))
        den = add(q, lambda * 2^8); if den < 2^23 then den = 2^23
-       rec = min(2^31 - 1, (floor(2^54 / den) + 1) >> 1)
+       rec = (floor(2^54 / den) + 1) >> 1       (at most 2^30)
        k0  = mul(a0, rec, 29)
        k1  = mul(a1, rec, 29)
 
 3. Covariance::
 
        g   = mul(rec, inv_lambda, 29)
-       p00 = sub(mul(p00, inv_lambda, 29), mul(mul(a0, a0, 24), g, 29))
-       p01 = sub(mul(p01, inv_lambda, 29), mul(mul(a0, a1, 24), g, 29))
-       p11 = sub(mul(p11, inv_lambda, 29), mul(mul(a1, a1, 24), g, 29))
+       p00 = sub(mul(p00, inv_lambda, 29), mul(a0, mul(a0, g, 29), 24))
+       p01 = sub(mul(p01, inv_lambda, 29), mul(a0, mul(a1, g, 29), 24))
+       p11 = sub(mul(p11, inv_lambda, 29), mul(a1, mul(a1, g, 29), 24))
+
+   The gain term is scaled by g before the second factor, because a product
+   such as a0 * a0 reaches 256 after a reset and would not fit 24 fractional
+   bits.
 
 4. State, with ``y = shift * 2^8``::
 
@@ -291,8 +298,8 @@ Configuration
 Configuration registers are in the ``clk`` domain and are sampled once per
 line, at the cycle in which the line is accepted, and that copy travels with the
 line through every unit. A write that takes effect in the same cycle as a line
-is accepted applies from the next line. ``FORGET`` is clamped to [32,768,
-65,536] when written, and its reciprocal ``inv_lambda`` is computed by a
+is accepted applies from the next line. The 32-bit value written to ``FORGET``
+is taken as unsigned and clamped to [32,768, 65,536], and its reciprocal ``inv_lambda`` is computed by a
 sequential divider in the register file. The write takes effect, for both
 values together, when the divider is done (34 cycles after the access starts),
 and the access is acknowledged then.
@@ -398,7 +405,11 @@ Clocking and power
 The clock enters on the north edge near the middle and runs as a short trunk on
 the upper signal layers to a buffered tree. At SS the insertion delay is at
 most 350 ps to every register, clock gate and SRAM clock pin, and the skew is
-within 80 ps over the registers and SRAM clock pins. Clock gates are not
+within 80 ps over the registers and SRAM clock pins. The sensor receiver and
+the comparator exchange the pixel streams with this block without retiming, so
+the three blocks are built to one clock latency: a mean of 310 ps at SS, with
+every register on a pixel port between 270 and 350 ps. The port budgets count
+from that mean. Clock gates are not
 counted in skew, because a gate leads its registers by its own delay; their
 gating checks cover them. The SRAM clock pins hang on the register tree.
 

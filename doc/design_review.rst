@@ -1,0 +1,180 @@
+Cuckoo-REG design review
+========================
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and worked concrete cases through it. A second
+reading of the plan followed. Each finding below holds a failing case that was
+shown on the plan, its severity, the fix that the specification now carries (or
+the reason for none), and the bench run or flow run that covers it. Bench runs
+are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The resampler window could not follow a shear: with one row of two
+       words every second cycle and a two-row window, offset 4.9 px and shear
+       5 need 104 new rows in 103 read cycles, and a fit of shear 32 falls five
+       words behind by beat 240.
+     - serious
+     - Rows interleave between the two reflected pairs and both pairs are read
+       in each odd cycle (two words a cycle); the window holds six words; the
+       applied fit is clamped so that the source stays within 16 px of the
+       output at both line ends.
+     - @EXTREMES@
+   * - 2
+     - The fit hand-over could change the line still being resampled: with
+       back-to-back lines, beats 250 to 255 of line n were stepped with line
+       n+1's fit.
+     - serious
+     - The finished fit waits in a pending register and moves into the
+       resampler when the resampler starts that line.
+     - @BACKTOBACK@
+   * - 3
+     - A reset of one side in mid-transfer broke the register-port handshake:
+       a runt acknowledge was caught or missed by clock phase, a write was kept,
+       lost or done twice, and a later transfer retired on a stale
+       acknowledge.
+     - serious
+     - Every ``cfg_*`` pin is registered on ``cfg_clk``; address, write and
+       data registers have no reset and hold while the request is high; the
+       core's acknowledge is not cleared by ``rst_n`` and falls only after the
+       synchronized request falls; no access starts during ``rst_n``.
+     - @RESETS@
+   * - 4
+     - Synchronous clears did not reach registers behind idle clock gates, so
+       the solver kept an old fit and P through reset, and from a random start
+       the denominator could be zero or negative.
+     - serious
+     - The synchronized reset is ORed into every clock gate's enable.
+     - @RESETS@; the gate-level runs from random starts
+   * - 5
+     - A flagged line's segment means corrupted the next line: a segment of
+       zero data with ``valid`` low gave means of 0, the next line saturated
+       every lane and its shift still reached the solver.
+     - serious
+     - Means are kept only from well-formed lines, and the line after a
+       flagged line gathers means only.
+     - @FRAMING@
+   * - 6
+     - The register port could not meet the crossing bound: ``cfg_*`` pins
+       entered ``clk`` registers directly against a 2.5 ns input budget and a
+       1.067 ns bound.
+     - serious
+     - As in finding 3: only register-to-register paths cross.
+     - the early and full timing checks in ``func``
+   * - 7
+     - Skew counted over clock gates failed by construction, because a gate's
+       clock pin leads its registers by the gate's own delay.
+     - serious
+     - Skew is measured over the registers and SRAM clock pins; insertion
+       delay over every clock pin, gates included.
+     - the clock insertion and skew report on the routed layout
+   * - 8
+     - At 11 lanes the lag window was too short: lags of plus and minus 5
+       binned samples need two beats on each side.
+     - serious
+     - The window holds 1 + 2 ceil((``LAG_COUNT`` - 1)/8) beats; the latency
+       budget keeps a margin for the extra cycle.
+     - @LAGS@
+   * - 9
+     - At 9 lanes a shift of 7.5 px peaks on an edge lane, which has no
+       neighbour for the parabola.
+     - minor
+     - A segment whose peak is an edge lane is rejected; the default shift
+       limits are plus and minus (``LAG_COUNT`` - 2) px.
+     - @LAGS@
+   * - 10
+     - "Occupies the next 256 cycles" read as 257 cycles, which would flag
+       every back-to-back line.
+     - minor
+     - A line occupies the 256 cycles beginning with its accepting beat.
+     - ``test=workload``
+   * - 11
+     - Segments 0 and 7 used beats outside the line, so shifts depended on the
+       gap before and after it.
+     - minor
+     - Samples outside the accepted line are zero.
+     - @GAPS@
+   * - 12
+     - Chain 8 was given about 800 flops, but the ``cfg_clk`` domain holds
+       about 90.
+     - minor
+     - Chains 0 to 7 hold the ``clk`` domain in about equal parts.
+     - the scan shift simulation and the floorplan check
+   * - 13
+     - The SDC was said to share the units of every library, but the SRAM
+       view is in ns and pF.
+     - minor
+     - The standard-cell libraries are read first; the SDC is in ps and fF.
+     - the sign-off ``sdc`` check
+   * - 14
+     - The size table reached about 29,000 cells, an average cell below the
+       smallest allowed gate.
+     - minor
+     - The inventory was redone and the outline is derived from the measured
+       cell area.
+     - the cell count at the first synthesis (run records)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - Shifts of a line that is flagged late have already changed the solver:
+       with ``valid`` falling at beat 200, segments 0 to 4 are absorbed before
+       the flag is known, while a line-based model leaves all eight out.
+     - serious
+     - The solver saves its state before each line's first update and
+       restores it when the line ends flagged; segment 7 of a flagged line is
+       never absorbed.
+     - @LATEFLAG@
+   * - 16
+     - The P matrix grows without bound when few segments give shifts: with
+       one segment, direction (0.875, 1) gets no information and P doubles
+       every 34 lines until it saturates and the denominator turns negative.
+     - serious
+     - An update that starts with a diagonal element of P above 32.0 uses no
+       forgetting, and the denominator has a lower guard of 0.5.
+     - @PBOUND@
+   * - 17
+     - No common clock latency was set with the blocks that share the pixel
+       streams, so a 100 ps difference in insertion delay against a
+       neighbour is invisible to this block's checks.
+     - serious
+     - The three blocks are built to a mean latency of 310 ps at SS with every
+       pixel-port register between 270 and 350 ps.
+     - the clock insertion and skew report on the routed layout
+   * - 18
+     - A write could be acknowledged after ``rst_n`` asserts and still be
+       lost, because the acknowledge crosses back 10 to 15 ns later.
+     - serious
+     - The minimum ``rst_n`` length (32 ``clk`` cycles) exceeds the longest
+       delay from an access to ``cfg_ack``, and every write whose ``cfg_ack``
+       rises before ``rst_n`` is released is undone.
+     - @RESETS@
+   * - 19
+     - An asynchronous reset assertion reached registers that keep their state
+       through reset, so a read in the setup window of the assertion could
+       return a mixture of old and new bits.
+     - serious
+     - Both resets are asserted and released through the two-stage
+       synchronizer; every register resets synchronously.
+     - @RESETS@; the crossing check
