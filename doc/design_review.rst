@@ -151,8 +151,9 @@ Second reading
        one segment, direction (0.875, 1) gets no information and P doubles
        every 34 lines until it saturates and the denominator turns negative.
      - serious
-     - An update that starts with a diagonal element of P above 32.0 uses no
-       forgetting, and the denominator has a lower guard of 0.5.
+     - An update that starts with a diagonal element of P above 8.0 uses no
+       forgetting, so the diagonal stays within 16.0 even at a forgetting
+       factor of 0.5; the denominator has a lower guard of 0.5.
      - @PBOUND@
    * - 17
      - No common clock latency was set with the blocks that share the pixel

@@ -179,8 +179,12 @@ Update
 For an accepted shift of segment ``s``, with ``P`` and the state as left by
 the previous update:
 
-1. Forgetting. If p00 > 2^29 or p11 > 2^29 (32.0), the update uses
-   lambda = 65,536 and inv_lambda = 2^29 (no forgetting), which bounds P.
+1. Forgetting. If p00 > 2^27 or p11 > 2^27 (8.0), the update uses
+   lambda = 65,536 and inv_lambda = 2^29 (no forgetting). A direction that
+   gets no information can then at most double once (lambda = 0.5) past the
+   bound, so the diagonal stays within 16.0, q within 56.3 and a0 and a1
+   within 30, and no term of an update saturates however few segments give
+   shifts.
    Otherwise it uses the line's lambda and inv_lambda.
 2. Gain::
 

@@ -195,14 +195,14 @@ class SolverArithmetic:
 
 
 def forgetting_factors(p00, p11, lam, inv_lambda):
-    # an unbounded P would overflow, so forgetting stops above 32.0
-    if p00 > 1 << 29 or p11 > 1 << 29:
+    # forgetting stops above 8.0, so that P stays within 16.0 at a factor of 0.5
+    if p00 > 1 << 27 or p11 > 1 << 27:
         return 1 << 16, 1 << 29
     return lam, inv_lambda
 
 
 def reciprocal(den):
-    return min((1 << 31) - 1, ((1 << 54) // den + 1) >> 1)
+    return ((1 << 54) // den + 1) >> 1
 
 
 def solver_update(state, segment, shift, lam, inv_lambda):
@@ -586,8 +586,9 @@ def selftest():
     check('inv lambda 0.75', inverse_lambda(0xC000), 715827883)
     check('reciprocal guard', reciprocal(1 << 23), 1 << 30)
     check('reciprocal 17.25', reciprocal(69 << 22), 31122951)
-    check('bound over', forgetting_factors((1 << 29) + 1, 0, 0xC000, 715827883), (1 << 16, 1 << 29))
-    check('bound at 32.0', forgetting_factors(1 << 29, 1 << 29, 0xC000, 715827883), (0xC000, 715827883))
+    check('bound over', forgetting_factors((1 << 27) + 1, 0, 0xC000, 715827883), (1 << 16, 1 << 29))
+    check('bound over p11', forgetting_factors(0, (1 << 27) + 1, 0xC000, 715827883), (1 << 16, 1 << 29))
+    check('bound at 8.0', forgetting_factors(1 << 27, 1 << 27, 0xC000, 715827883), (0xC000, 715827883))
     arith = SolverArithmetic()
     check('mul rna', (arith.mul(3, 5, 1), arith.mul(-3, 5, 1), arith.saturated), (8, -8, False))
     check('mul sat', (arith.mul((1 << 31) - 1, (1 << 31) - 1, 0), arith.saturated), ((1 << 31) - 1, True))
