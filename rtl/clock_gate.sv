@@ -5,14 +5,12 @@ module clock_gate (
     output logic gated_clk
 );
 
-    logic enable_latched;
-
-    always_latch begin
-        if (!clk) begin
-            enable_latched = enable | test_enable;
-        end
-    end
-
-    assign gated_clk = clk & enable_latched;
+    // the kit's integrated clock gate, so that synthesis, the tree builder and the timer see a gate and not a latch
+    ICGx2_ASAP7_75t_L u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
 
 endmodule
