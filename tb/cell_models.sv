@@ -1,0 +1,19 @@
+// behavioural model of the kit's clock gate, for simulations outside sign-off
+module ICGx2_ASAP7_75t_L (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic latched;
+
+    always_latch begin
+        if (!CLK) begin
+            latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & latched;
+
+endmodule
