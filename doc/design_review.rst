@@ -30,7 +30,7 @@ First review
        in each odd cycle (two words a cycle); the window holds six words; the
        applied fit is clamped so that the source stays within 16 px of the
        output at both line ends.
-     - @EXTREMES@
+     - ``test=extremes``
    * - 2
      - The fit hand-over could change the line still being resampled: with
        back-to-back lines, beats 250 to 255 of line n were stepped with line
@@ -38,7 +38,7 @@ First review
      - serious
      - The finished fit waits in a pending register and moves into the
        resampler when the resampler starts that line.
-     - @BACKTOBACK@
+     - ``test=extremes``, ``test=workload``
    * - 3
      - A reset of one side in mid-transfer broke the register-port handshake:
        a runt acknowledge was caught or missed by clock phase, a write was kept,
@@ -49,14 +49,14 @@ First review
        data registers have no reset and hold while the request is high; the
        core's acknowledge is not cleared by ``rst_n`` and falls only after the
        synchronized request falls; no access starts during ``rst_n``.
-     - @RESETS@
+     - ``test=core_reset``, ``test=port_reset``
    * - 4
      - Synchronous clears did not reach registers behind idle clock gates, so
        the solver kept an old fit and P through reset, and from a random start
        the denominator could be zero or negative.
      - serious
      - The synchronized reset is ORed into every clock gate's enable.
-     - @RESETS@; the gate-level runs from random starts
+     - ``test=core_reset``, ``test=port_reset``; the gate-level runs from random starts
    * - 5
      - A flagged line's segment means corrupted the next line: a segment of
        zero data with ``valid`` low gave means of 0, the next line saturated
@@ -64,7 +64,7 @@ First review
      - serious
      - Means are kept only from well-formed lines, and the line after a
        flagged line gathers means only.
-     - @FRAMING@
+     - ``test=framing``
    * - 6
      - The register port could not meet the crossing bound: ``cfg_*`` pins
        entered ``clk`` registers directly against a 2.5 ns input budget and a
@@ -85,14 +85,15 @@ First review
      - serious
      - The window holds 1 + 2 ceil((``LAG_COUNT`` - 1)/8) beats; the latency
        budget keeps a margin for the extra cycle.
-     - @LAGS@
+     - ``test=lags`` at 9 lanes only; the bench cannot override
+       ``LAG_COUNT``, so the 11-lane window is not run (open)
    * - 9
      - At 9 lanes a shift of 7.5 px peaks on an edge lane, which has no
        neighbour for the parabola.
      - minor
      - A segment whose peak is an edge lane is rejected; the default shift
        limits are plus and minus (``LAG_COUNT`` - 2) px.
-     - @LAGS@
+     - ``test=lags`` (at 9 lanes)
    * - 10
      - "Occupies the next 256 cycles" read as 257 cycles, which would flag
        every back-to-back line.
@@ -104,7 +105,7 @@ First review
        gap before and after it.
      - minor
      - Samples outside the accepted line are zero.
-     - @GAPS@
+     - ``test=gaps``
    * - 12
      - Chain 8 was given about 800 flops, but the ``cfg_clk`` domain holds
        about 90.
@@ -145,7 +146,7 @@ Second reading
      - The solver saves its state before each line's first update and
        restores it when the line ends flagged; segment 7 of a flagged line is
        never absorbed.
-     - @LATEFLAG@
+     - ``test=framing``
    * - 16
      - The P matrix grows without bound when few segments give shifts: with
        one segment, direction (0.875, 1) gets no information and P doubles
@@ -154,7 +155,7 @@ Second reading
      - An update that starts with a diagonal element of P above 8.0 uses no
        forgetting, so the diagonal stays within 16.0 even at a forgetting
        factor of 0.5; the denominator has a lower guard of 0.5.
-     - @PBOUND@
+     - ``test=p_bound``, ``test=saturation``
    * - 17
      - No common clock latency was set with the blocks that share the pixel
        streams, so a 100 ps difference in insertion delay against a
@@ -170,7 +171,7 @@ Second reading
      - The minimum ``rst_n`` length (32 ``clk`` cycles) exceeds the longest
        delay from an access to ``cfg_ack``, and every write whose ``cfg_ack``
        rises before ``rst_n`` is released is undone.
-     - @RESETS@
+     - ``test=core_reset``, ``test=port_reset``
    * - 19
      - An asynchronous reset assertion reached registers that keep their state
        through reset, so a read in the setup window of the assertion could
@@ -178,4 +179,4 @@ Second reading
      - serious
      - Both resets are asserted and released through the two-stage
        synchronizer; every register resets synchronously.
-     - @RESETS@; the crossing check
+     - ``test=core_reset``, ``test=port_reset``; the crossing check
