@@ -1,0 +1,1 @@
+FOURSTATE_SIM = tools/fourstate.sh

@@ -1,0 +1,11 @@
+THREADS ?= 8
+
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+PNR = laypnr -no_splash -threads $(THREADS) -exit
+SIM = poppy
+EQUIV = tools/eqcheck.sh
+EQUIV_BUDGET_S = 1800
+SIGNOFF = signoff
+
+PNR_LOG_CHECK = tools/check_log.sh
