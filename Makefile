@@ -1,0 +1,147 @@
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR = build
+
+DESIGN = cuckoo_reg
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR = $(BUILD_DIR)/synth
+LAYOUT_DIR = $(BUILD_DIR)/layout
+STAMP_DIR = $(BUILD_DIR)/stamps
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+# synthesis and the equivalence check read one copy of the RTL, taken as synthesis starts
+RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/rc.tcl flow/scan.tcl constraints/func.sdc
+stamp = $(STAMP_DIR)/$(1).sha
+
+.PHONY: all synth floorplan power-grid scan place clock-tree route gds ci-flow floorplan-check floorplan-check-fails eqcheck early function ci signoff FORCE
+all: place
+
+# content stamps: a stamp changes only when the content of its files does, so a fresh checkout rebuilds nothing new
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@cat $(STAMP_FILES_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+STAMP_FILES_rtl = $(RTL_FILES)
+STAMP_FILES_synthesis = $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc
+STAMP_FILES_common = $(FLOW_COMMON)
+STAMP_FILES_floorplan = flow/floorplan.tcl
+STAMP_FILES_power_grid = flow/power_grid.tcl
+STAMP_FILES_scan_swap = flow/scan_swap.tcl
+STAMP_FILES_global_place = flow/global_place.tcl flow/scan_stitch.tcl
+STAMP_FILES_detail_place = flow/detail_place.tcl
+STAMP_FILES_clock_tree = flow/clock_tree.tcl
+STAMP_FILES_global_route = flow/global_route.tcl
+STAMP_FILES_shift_hold = flow/shift_hold.tcl constraints/shift.sdc
+STAMP_FILES_detail_route = flow/detail_route.tcl
+STAMP_FILES_gds_merge = flow/gds_merge.py
+STAMP_FILES_ci = flow/ci_checks.tcl tools/check_log.sh checks/floorplan_check.py flow/settings.tcl
+
+# synthesis
+synth: $(NETLIST)
+$(NETLIST): $(call stamp,rtl) $(call stamp,synthesis)
+	@rm -rf $(SYNTH_DIR)/rtl
+	@mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(THREADS) constraints/func.sdc $(RTL_COPY) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@cat $(SYNTH_DIR)/cells.rpt
+
+# layout stages, each from the database of the one before
+$(LAYOUT_DIR)/floorplan.odb: $(NETLIST) $(call stamp,common) $(call stamp,floorplan)
+	@mkdir -p $(LAYOUT_DIR)
+	$(PNR) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1)
+	@grep "^floorplan:" $(LAYOUT_DIR)/floorplan.log
+
+$(LAYOUT_DIR)/power_grid.odb: $(LAYOUT_DIR)/floorplan.odb $(call stamp,power_grid)
+	$(PNR) -log $(LAYOUT_DIR)/power_grid.log flow/power_grid.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/power_grid.log; exit 1)
+
+$(LAYOUT_DIR)/scan_swap.odb: $(LAYOUT_DIR)/power_grid.odb $(call stamp,scan_swap)
+	$(PNR) -log $(LAYOUT_DIR)/scan_swap.log flow/scan_swap.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/scan_swap.log; exit 1)
+	@grep "^scan swap:" $(LAYOUT_DIR)/scan_swap.log
+
+$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/scan_swap.odb $(call stamp,global_place)
+	$(PNR) -log $(LAYOUT_DIR)/global_place.log flow/global_place.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/global_place.log; exit 1)
+	@grep "^scan stitch:" $(LAYOUT_DIR)/global_place.log
+
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/global_place.odb $(call stamp,detail_place)
+	$(PNR) -log $(LAYOUT_DIR)/detail_place.log flow/detail_place.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/detail_place.log; exit 1)
+	@cat $(LAYOUT_DIR)/place_timing.rpt | head -4
+
+$(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/place.odb $(call stamp,clock_tree)
+	$(PNR) -log $(LAYOUT_DIR)/clock_tree.log flow/clock_tree.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/clock_tree.log; exit 1)
+	@head -3 $(LAYOUT_DIR)/clock_tree.rpt
+
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/clock_tree.odb $(call stamp,global_route)
+	$(PNR) -log $(LAYOUT_DIR)/global_route.log flow/global_route.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/global_route.log; exit 1)
+	@head -3 $(LAYOUT_DIR)/global_route.rpt
+
+$(LAYOUT_DIR)/shift_hold.odb: $(LAYOUT_DIR)/global_route.odb $(call stamp,shift_hold)
+	$(PNR) -log $(LAYOUT_DIR)/shift_hold.log flow/shift_hold.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/shift_hold.log; exit 1)
+	@head -2 $(LAYOUT_DIR)/shift_hold.rpt
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/shift_hold.odb $(call stamp,detail_route)
+	$(PNR) -log $(LAYOUT_DIR)/detail_route.log flow/detail_route.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/detail_route.log; exit 1)
+	@head -3 $(LAYOUT_DIR)/final.rpt
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamp,gds_merge)
+	python3 flow/gds_merge.py $(LAYOUT_DIR)/final.def $@
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+power-grid: $(LAYOUT_DIR)/power_grid.odb
+scan: $(LAYOUT_DIR)/scan_swap.odb
+place: $(LAYOUT_DIR)/place.odb
+clock-tree: $(LAYOUT_DIR)/clock_tree.odb
+route: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+
+# checks of every landing: through global placement
+ci-flow: $(LAYOUT_DIR)/ci_checks.ok
+$(LAYOUT_DIR)/ci_checks.ok: $(LAYOUT_DIR)/global_place.odb $(call stamp,ci)
+	@rm -f $@
+	$(PNR) -log $(LAYOUT_DIR)/ci_checks.log flow/ci_checks.tcl > /dev/null || (grep -i "error\|fail" $(LAYOUT_DIR)/ci_checks.log; exit 1)
+	$(PNR_LOG_CHECK) $(SYNTH_DIR)/synth.log $(LAYOUT_DIR)/floorplan.log $(LAYOUT_DIR)/power_grid.log $(LAYOUT_DIR)/scan_swap.log \
+	    $(LAYOUT_DIR)/global_place.log $(LAYOUT_DIR)/ci_checks.log
+	python3 checks/floorplan_check.py $(LAYOUT_DIR)/global_place.def
+	@touch $@
+
+floorplan-check: $(LAYOUT_DIR)/place.odb
+	python3 checks/floorplan_check.py $(LAYOUT_DIR)/place.def
+
+# expected failure: the check must reject a square core, an SRAM that does not face its channel,
+# a pixel input on the east edge and a chain that ends on a first synchronizer stage
+floorplan-check-fails:
+	@mkdir -p $(BUILD_DIR)/tests
+	python3 tests/cases/make_bad_floorplan.py $(BUILD_DIR)/tests
+	cmp $(BUILD_DIR)/tests/bad_floorplan.def tests/cases/bad_floorplan.def
+	python3 checks/floorplan_check.py tests/cases/bad_floorplan.def --chains tests/cases/bad_scan_chains.txt \
+	    > $(BUILD_DIR)/tests/bad_floorplan.txt; test $$? -eq 1
+	grep -q "aspect 1.000, target 1.6" $(BUILD_DIR)/tests/bad_floorplan.txt
+	grep -q "u_trans_delay.u_even.u_macro has orientation N, not FN" $(BUILD_DIR)/tests/bad_floorplan.txt
+	grep -q "pin trans_in_valid is on the right edge, not left" $(BUILD_DIR)/tests/bad_floorplan.txt
+	grep -q "chain 3 ends on u_core_sync.stage1" $(BUILD_DIR)/tests/bad_floorplan.txt
+	@echo "floorplan check failed on tests/cases/bad_floorplan.def as expected"
+
+# the last netlist of the checks above against the RTL
+eqcheck: $(LAYOUT_DIR)/global_place.odb
+	$(EQUIV) $(BUILD_DIR)/eqcheck $(LAYOUT_DIR)/global_place.v $(SYNTH_DIR)/stages $(THREADS) $(EQUIV_BUDGET_S) $(RTL_COPY)
+
+early: $(LAYOUT_DIR)/ci_checks.ok
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/global_place.def
+
+# sign-off of the RTL and its bench: lock, design, bench, coverage and mutants
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/function
+
+# every landing: the RTL checks, the flow through global placement with its own checks, the equivalence
+# of its netlist with the RTL, the early sign-off of the placed design, and the floorplan check's expected failure
+ci: function ci-flow eqcheck early floorplan-check-fails
+
+# outside CI: the whole flow to GDS, the full sign-off and the project's own checks
+signoff: gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
+	$(MAKE) check-own
+
+include checks/checks.mk

@@ -1,0 +1,100 @@
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+include tools/checks_tools.mk
+
+# the scripts share checks/cell_models.py, and no byte code is left beside it
+export PYTHONDONTWRITEBYTECODE = 1
+
+CHECK_BUILD = $(or $(BUILD_DIR),build)
+CHECK_LAYOUT = $(CHECK_BUILD)/layout
+CHECK_WORK = $(CHECK_BUILD)/checks
+CHECK_THREADS = 4
+CHECK_STA = sta -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) BUILD_DIR=$(CHECK_BUILD)
+FOURSTATE_NETLISTS = $(CHECK_BUILD)/synth/cuckoo_reg.v
+
+# cell functions for the netlist simulations; they are the same at every corner
+CELL_LIBERTY_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+CELL_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(CELL_LIBERTY_DIR)/asap7sc7p5t_,INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    SIMPLE_$(vt)_TT_nldm_211120.lib.gz AO_$(vt)_TT_nldm_211120.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+    SEQ_$(vt)_TT_nldm_220123.lib))
+
+OWN_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks
+
+.PHONY: check-own check-own-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+
+# every check runs, and the target fails at the end if any of them did
+check-own:
+	@failed=""; for target in $(OWN_CHECKS); do $(CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
+
+check-scan:
+	python3 checks/scan_shift.py --simulator "$(FOURSTATE_SIM)" --netlist $(CHECK_LAYOUT)/final.v \
+	    --chains $(CHECK_LAYOUT)/scan_chains.txt --work $(CHECK_WORK)/scan_shift --liberty $(CELL_LIBERTY)
+
+check-fourstate:
+	python3 checks/four_state.py --simulator "$(FOURSTATE_SIM)" $(addprefix --netlist ,$(FOURSTATE_NETLISTS)) \
+	    --work $(CHECK_WORK)/four_state --liberty $(CELL_LIBERTY)
+
+check-slvt:
+	python3 checks/slvt_share.py $(CHECK_BUILD)/synth/cuckoo_reg.v $(CHECK_LAYOUT)/final.def
+
+check-feedback:
+	LAYOUT_DIR=$(CHECK_LAYOUT) $(CHECK_STA) checks/feedback_timing.tcl
+
+check-clocks:
+	python3 checks/clock_report.py --layout $(CHECK_LAYOUT) --work $(CHECK_WORK)/clock_report
+
+# expected failures, each on a damaged input
+check-own-bad: $(addsuffix -bad,$(OWN_CHECKS))
+
+check-scan-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	python3 tests/cases/damage_scan_netlist.py $(CHECK_LAYOUT)/final.v $(CHECK_LAYOUT)/scan_chains.txt \
+	    $(CHECK_WORK)/bad/scan_enable_cut.v --chain 5 --position 700
+	python3 checks/scan_shift.py --simulator "$(FOURSTATE_SIM)" --netlist $(CHECK_WORK)/bad/scan_enable_cut.v \
+	    --chains $(CHECK_LAYOUT)/scan_chains.txt --work $(CHECK_WORK)/bad/scan_shift --liberty $(CELL_LIBERTY) \
+	    > $(CHECK_WORK)/bad/scan_shift.txt; test $$? -eq 1
+	grep -E "^ +5 clk .* first error" $(CHECK_WORK)/bad/scan_shift.txt
+	test "$$(grep -c ' pass$$' $(CHECK_WORK)/bad/scan_shift.txt)" -eq 8
+	tail -1 $(CHECK_WORK)/bad/scan_shift.txt | grep -qx FAIL
+	@echo "scan shift failed on chain 5 with a flop's scan enable tied low, as expected"
+
+check-fourstate-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	python3 tests/cases/make_bad_four_state.py $(CHECK_WORK)/bad
+	cmp $(CHECK_WORK)/bad/bad_output_stage.sv tests/cases/bad_output_stage.sv
+	python3 checks/four_state.py --simulator "$(FOURSTATE_SIM)" --work $(CHECK_WORK)/bad/four_state \
+	    --swap rtl/output_stage.sv=tests/cases/bad_output_stage.sv > $(CHECK_WORK)/bad/four_state.txt; test $$? -eq 1
+	grep -E "^ +refl_out_valid +[0-9]+ +[1-9]" $(CHECK_WORK)/bad/four_state.txt
+	tail -1 $(CHECK_WORK)/bad/four_state.txt | grep -qx FAIL
+	@echo "four-state check failed on an output stage without the reset of refl_out_valid, as expected"
+
+check-slvt-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	python3 tests/cases/make_bad_slvt.py $(CHECK_WORK)/bad
+	cmp $(CHECK_WORK)/bad/bad_slvt.def tests/cases/bad_slvt.def
+	python3 checks/slvt_share.py tests/cases/bad_slvt.def > $(CHECK_WORK)/bad/slvt_share.txt; test $$? -eq 1
+	grep -E "tests/cases/bad_slvt.def +105 +32 +30.5% .* fail$$" $(CHECK_WORK)/bad/slvt_share.txt
+	tail -1 $(CHECK_WORK)/bad/slvt_share.txt | grep -qx FAIL
+	@echo "SLVT share check failed at 30.5% with its clock buffers counted, as expected"
+
+check-feedback-bad:
+	@mkdir -p $(CHECK_WORK)/bad/slow_wires
+	ln -sf $(abspath $(CHECK_LAYOUT)/final.v) $(CHECK_WORK)/bad/slow_wires/final.v
+	python3 tests/cases/damage_spef.py $(CHECK_LAYOUT)/final.spef $(CHECK_WORK)/bad/slow_wires/final.spef --factor 10
+	LAYOUT_DIR=$(CHECK_WORK)/bad/slow_wires $(CHECK_STA) checks/feedback_timing.tcl \
+	    > $(CHECK_WORK)/bad/feedback_timing.txt; test $$? -eq 1
+	grep -E "^worst setup slack +-[0-9.]+ ps" $(CHECK_WORK)/bad/feedback_timing.txt
+	tail -1 $(CHECK_WORK)/bad/feedback_timing.txt | grep -qx FAIL
+	@echo "feedback timing failed with every wire ten times slower, as expected"
+
+check-clocks-bad:
+	@mkdir -p $(CHECK_WORK)/bad/slow_clock_leaf
+	ln -sf $(abspath $(CHECK_LAYOUT)/final.v) $(CHECK_WORK)/bad/slow_clock_leaf/final.v
+	python3 tests/cases/damage_spef.py $(CHECK_LAYOUT)/final.spef $(CHECK_WORK)/bad/slow_clock_leaf/final.spef \
+	    --nets clknet_leaf_1_clk --factor 10
+	python3 checks/clock_report.py --layout $(CHECK_WORK)/bad/slow_clock_leaf --work $(CHECK_WORK)/bad/clock_report \
+	    > $(CHECK_WORK)/bad/clock_report.txt; test $$? -eq 1
+	grep -E "^missed at SS: insertion delay, skew" $(CHECK_WORK)/bad/clock_report.txt
+	tail -1 $(CHECK_WORK)/bad/clock_report.txt | grep -qx FAIL
+	@echo "clock report failed on a clock leaf net with ten times its resistance and capacitance, as expected"

@@ -1,0 +1,106 @@
+set design cuckoo_reg
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set netlist $build_dir/synth/cuckoo_reg.v
+set layout_dir $build_dir/layout
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+
+# libraries
+set liberty_dir $platform_dir/lib/NLDM
+foreach {corner process} {slow SS fast FF} {
+    set ${corner}_liberty {}
+    foreach vt {LVT SLVT} {
+        lappend ${corner}_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            lappend ${corner}_liberty $liberty_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+        }
+        lappend ${corner}_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    # the SRAM has one typical view, read at both corners
+    lappend ${corner}_liberty $liberty_dir/fakeram_256x128.lib
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/fakeram_256x128.lef]
+set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFL*}
+
+# floorplan
+set target_utilization 0.54
+set aspect_ratio 1.6
+# core edge on a multiple of both the row height (0.27) and the M4 pitch (0.048)
+set core_margin 2.16
+set site_name asap7sc7p5t
+set sram_master fakeram_256x128
+# pairs from west to east, each as the western and the eastern instance
+set sram_pairs {
+    {*u_trans_delay.u_even.u_macro *u_trans_delay.u_odd.u_macro}
+    {*u_refl_buffer.u_pair_a_even.u_macro *u_refl_buffer.u_pair_a_odd.u_macro}
+    {*u_refl_buffer.u_pair_b_even.u_macro *u_refl_buffer.u_pair_b_odd.u_macro}
+}
+set sram_channel 14.256
+# macro x and y on multiples of the site width (0.054) and of the M4 and M5 pitch (0.048)
+set macro_grid 0.432
+set sram_halo_pin_side 0.54
+set sram_halo 2.16
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set pin_groups {
+    left   {trans_in_* refl_in_*}
+    right  {trans_out_* refl_out_*}
+    top    {cfg_* fit_* rst_n cfg_clk cfg_rst_n test_mode scan_en scan_in* scan_out*}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 1.5}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+set m7_strap {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 6.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 6.0}
+# pdngen's default via arrays break the V6 and V8 spacing rules
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# scan
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set reset_ports {rst_n cfg_rst_n}
+set scan_enable_port scan_en
+set core_chain_count 8
+set chain_clocks {clk cfg_clk}
+set scan_enable_fanout 24
+
+# placement
+set routing_layers M2-M7
+set clock_routing_layers M5-M7
+set placement_density 0.62
+set placement_padding 1
+set scan_chain_file $layout_dir/scan_chains.txt
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 40
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set clock_sink_cluster_size 16
+set clock_sink_cluster_diameter 20
+# the sign-off limit on clock pin slew is 60 ps at the typical corner
+set clock_sink_slew 40
+
+# routing and repair
+set routing_adjustment 0.3
+set hold_margin 10
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
