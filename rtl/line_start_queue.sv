@@ -80,6 +80,6 @@ module line_start_queue (
         output_swath <= head_swath;
     end
 
-    no_overflow: assert property (@(posedge clk) !rst_n || !push || head_free || !tail_valid || pop);
+    no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || !push || head_free || !tail_valid || pop);
 
 endmodule

@@ -520,8 +520,8 @@ module resampler (
     end
 
     // every row a beat needs is in the window, and every missing row is read
-    window_ready: assert property (@(posedge clk) !rst_n || !plan_next_ok || (next_shadow[0] && (!plan_next_need || next_shadow[1])));
-    read_covers: assert property (@(posedge clk) !rst_n || !period_start || ((!miss[0] || now_mask[0]) && (!miss[1] || now_mask[1]) && (!miss[2] || later_mask[0]) && (!miss[3] || later_mask[1])));
-    span_limit: assert property (@(posedge clk) !rst_n || !source_valid || source_span != 2'd3);
+    window_ready: assert property (@(posedge clk) rst_n !== 1'b1 || !plan_next_ok || (next_shadow[0] && (!plan_next_need || next_shadow[1])));
+    read_covers: assert property (@(posedge clk) rst_n !== 1'b1 || !period_start || ((!miss[0] || now_mask[0]) && (!miss[1] || now_mask[1]) && (!miss[2] || later_mask[0]) && (!miss[3] || later_mask[1])));
+    span_limit: assert property (@(posedge clk) rst_n !== 1'b1 || !source_valid || source_span != 2'd3);
 
 endmodule
