@@ -36,7 +36,7 @@ port                      dir   width  clock     function
 ``test_mode``             in    1                scan test mode (reset bypass)
 ``scan_en``               in    1                scan shift enable
 ``scan_in``               in    9                chain inputs; chain 8 is on ``cfg_clk``
-``scan_out``              out   9                chain outputs
+``scan_out``              out   9                chain outputs; 0 while ``scan_en`` is low
 ========================= ===== ====== ========= ==================================================
 
 Every output is driven by a register. In ``func`` mode ``test_mode`` and

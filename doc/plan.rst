@@ -364,7 +364,9 @@ swapped in after the floorplan and stitched by location after global placement
 into nine chains. Chains 0 to 7 hold the ``clk`` domain and run west to east,
 and chain 8 holds the ``cfg_clk`` domain, so no chain crosses clocks. No chain
 ends on a synchronizer's first stage, and the reset synchronizers are the only
-flops outside the chains. Clock gates are ``ICGx*`` cells behind the
+flops outside the chains. Each chain's end reaches ``scan_out`` through an AND
+gate with ``scan_en``, so that ``scan_out`` is 0 in ``func`` mode, as the RTL
+ties it, and never unknown after reset. Clock gates are ``ICGx*`` cells behind the
 ``clock_gate`` wrapper, with their test enable on ``scan_en``. They cover each
 correlator lane, the solver's banks, the resampler and the buffer staging
 registers.

@@ -1,0 +1,19 @@
+Run records
+===========
+
+Each run that decided something has a short record beside this table. Slack
+is at SS in ``func`` unless a column says otherwise; hold is the worst over
+the corners. Placed timing is with ideal clocks.
+
+=================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
+run                 commit    stage reached    WNS (ps)   TNS (ps)  hold (ps) overflow  DRC    area (um2)   record
+=================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
+bench-mutants-1     608d3f1   RTL sign-off     n/a        n/a       n/a       n/a       n/a    n/a          ``bench-mutants-1.rst``
+layout-first        608d3f1   routed, GDS      +58.1      0         +4.9      0         0      30,816 core  ``layout-first.rst``
+layout-fixes        d3ff021   routed, GDS      +33.1      0         +9.2      0         0      30,816 core  ``layout-first.rst``
+place-1             d3ff021   placed           -24.7      -92.5     n/a       n/a       n/a    8,232 cells  ``layout-first.rst``
+signoff-full-1      523b57a   routed, signoff  +52.3      0         +8.0      0         0      9,171 cells  ``signoff-full-1.rst``
+=================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
+
+Area is the core area for a layout run, and the standard-cell area for the
+placed and signed-off runs (the six SRAMs add 8,427 um2).
