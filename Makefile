@@ -16,7 +16,7 @@ RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/rc.tcl flow/scan.tcl constraints/func.sdc
 stamp = $(STAMP_DIR)/$(1).sha
 
-.PHONY: all synth floorplan power-grid scan place clock-tree route gds ci-flow floorplan-check floorplan-check-fails eqcheck early function ci signoff FORCE
+.PHONY: all synth floorplan power-grid scan place clock-tree route gds views pictures ci-flow floorplan-check floorplan-check-fails eqcheck early function ci signoff FORCE
 all: place
 
 # content stamps: a stamp changes only when the content of its files does, so a fresh checkout rebuilds nothing new
@@ -38,6 +38,9 @@ STAMP_FILES_global_route = flow/global_route.tcl
 STAMP_FILES_shift_hold = flow/shift_hold.tcl constraints/shift.sdc
 STAMP_FILES_detail_route = flow/detail_route.tcl
 STAMP_FILES_gds_merge = flow/gds_merge.py
+STAMP_FILES_abstract = flow/settings.tcl flow/abstract.tcl
+STAMP_FILES_timing_model = flow/settings.tcl flow/views.tcl constraints/func.sdc
+STAMP_FILES_pictures = flow/settings.tcl flow/pictures.tcl
 STAMP_FILES_ci = flow/ci_checks.tcl tools/check_log.sh checks/floorplan_check.py flow/settings.tcl
 
 # synthesis
@@ -88,6 +91,46 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/shift_hold.odb $(call stamp,detail_route)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamp,gds_merge)
 	python3 flow/gds_merge.py $(LAYOUT_DIR)/final.def $@
+
+# hand-off views: layout, abstract, timing at each corner, netlist, parasitics and the constraints of each mode
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = SS TT FF
+VIEWS_WORK = $(BUILD_DIR)/views_work
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef .func.sdc .shift.sdc)
+views: $(VIEW_COPIES) $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
+$(VIEWS_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.odb
+$(VIEWS_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/final.odb
+$(VIEWS_DIR)/$(DESIGN).func.sdc: constraints/func.sdc
+$(VIEWS_DIR)/$(DESIGN).shift.sdc: constraints/shift.sdc
+$(VIEW_COPIES):
+	@mkdir -p $(VIEWS_DIR)
+	cp $(if $(filter %.sdc,$@),$<,$(LAYOUT_DIR)/final$(suffix $@)) $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb $(call stamp,abstract)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(PNR) -log $(VIEWS_WORK)/abstract.log flow/abstract.tcl > /dev/null || (tail -20 $(VIEWS_WORK)/abstract.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(call stamp,timing_model)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEW_CORNER=$* $(PNR) -log $(VIEWS_WORK)/timing_model_$*.log flow/views.tcl > /dev/null || (tail -20 $(VIEWS_WORK)/timing_model_$*.log; exit 1)
+
+# pictures of the placed and the routed layout, small ones for the documents and large ones in the build folder
+PICTURES_DIR = $(BUILD_DIR)/pictures
+DRAW = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit
+pictures: doc/images/placed.png doc/images/routed.png
+
+doc/images/placed.png: $(LAYOUT_DIR)/place.odb $(call stamp,pictures)
+doc/images/routed.png: $(LAYOUT_DIR)/final.odb $(call stamp,pictures)
+# the viewer only warns when it cannot write a picture, so the rule looks for the file itself
+doc/images/placed.png doc/images/routed.png:
+	@mkdir -p $(PICTURES_DIR) $(dir $@)
+	@rm -f $@ $(PICTURES_DIR)/$(notdir $@)
+	PICTURE_STAGE=$(basename $(notdir $@)) PICTURE_DEF=$(basename $<).def PICTURE_SMALL=$@ \
+	    PICTURE_LARGE=$(PICTURES_DIR)/$(notdir $@) $(DRAW) flow/pictures.tcl > $(PICTURES_DIR)/$(basename $(notdir $@)).log 2>&1 \
+	    || (tail -20 $(PICTURES_DIR)/$(basename $(notdir $@)).log; exit 1)
+	@test -s $@ && test -s $(PICTURES_DIR)/$(notdir $@) || (tail -20 $(PICTURES_DIR)/$(basename $(notdir $@)).log; exit 1)
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 power-grid: $(LAYOUT_DIR)/power_grid.odb

@@ -21,6 +21,29 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
     -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
     -max_sink_slew $clock_sink_slew
 
+# latency chain on the trunk, in the rows below the clk pin, ahead of the root buffer
+set clock_port [$block findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set step [ord::microns_to_dbu 1.08]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set y [expr {[[$block getCoreArea] yMax] - $step}]
+set net [$clock_port getNet]
+set tree_inputs [$net getITerms]
+for {set stage 0} {$stage < $clock_delay_stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] "clock_delay_buffer_$stage"]
+    $buffer setLocation [expr {$x + $stage * $step}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clock_delay_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+}
+foreach iterm $tree_inputs {
+    $iterm disconnect
+    $iterm connect $net
+    puts "clock tree: [[$iterm getInst] getName] behind $clock_delay_stages stages of $clock_delay_buffer"
+}
+
 # leaf nets of the register tree that no clock gate lies behind
 proc behind_gate {net} {
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -92,5 +115,8 @@ report_worst_slack -min >> $layout_dir/clock_tree.rpt
 report_clock_latency >> $layout_dir/clock_tree.rpt
 report_clock_skew >> $layout_dir/clock_tree.rpt
 report_checks -path_group feedback -path_delay max >> $layout_dir/clock_tree.rpt
+set report [open $layout_dir/clock_tree.rpt a]
+puts $report [format "mean clk arrival at the slow corner %.1f ps" [mean_clock_arrival clk slow]]
+close $report
 
 write_db $layout_dir/clock_tree.odb

@@ -54,8 +54,13 @@ foreach chain $chains {
     }
     set tail [[[lindex $members end] findITerm QN] getNet]
     set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    # each flop passes SI to QN inverted, and so may the port driver
+    set inversions [llength $members]
     foreach iterm [$out_net getITerms] {
         if {![$iterm isOutputSignal]} continue
+        if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
+            incr inversions
+        }
         # the RTL ties scan_out low behind a port buffer, which now takes the chain's end
         set buffer_input [[$iterm getInst] findITerm A]
         set tie_net [$buffer_input getNet]
@@ -68,7 +73,8 @@ foreach chain $chains {
         }
     }
 
-    puts $report "chain $index clock $clock length [llength $members] in scan_in\[$index\] out scan_out\[$index\]"
+    set polarity [expr {$inversions % 2 ? "inverted" : "true"}]
+    puts $report "chain $index clock $clock length [llength $members] in scan_in\[$index\] out scan_out\[$index\] inversions $inversions polarity $polarity"
     foreach member $members {
         puts $report "  [string map {\\ {}} [$member getName]]"
     }

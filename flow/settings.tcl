@@ -8,7 +8,7 @@ set sdc_shift constraints/shift.sdc
 
 # libraries
 set liberty_dir $platform_dir/lib/NLDM
-foreach {corner process} {slow SS fast FF} {
+foreach {corner process} {slow SS typical TT fast FF} {
     set ${corner}_liberty {}
     foreach vt {LVT SLVT} {
         lappend ${corner}_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
@@ -93,8 +93,13 @@ set scan_chain_file $layout_dir/scan_chains.txt
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 40
+# at 40 the earliest pixel port register came within 3 ps of its 270 ps floor at SS
+set clock_max_skew 20
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+# the sensor receiver and the comparator are built to the same latency, a mean of 310 ps at SS, and the tree
+# alone comes to about 230 ps, so a chain of buffers between the clk pin and the tree makes up the difference
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_stages 3
 set clock_sink_cluster_size 16
 set clock_sink_cluster_diameter 20
 # the sign-off limit on clock pin slew is 60 ps at the typical corner
