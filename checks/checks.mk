@@ -10,7 +10,7 @@ CHECK_WORK = $(CHECK_BUILD)/checks
 CHECK_THREADS = 4
 CHECK_STA = sta -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) BUILD_DIR=$(CHECK_BUILD)
-FOURSTATE_NETLISTS = $(CHECK_BUILD)/synth/cuckoo_reg.v
+FOURSTATE_NETLISTS = $(CHECK_BUILD)/synth/cuckoo_reg.v $(CHECK_LAYOUT)/final.v
 
 # cell functions for the netlist simulations; they are the same at every corner
 CELL_LIBERTY_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM

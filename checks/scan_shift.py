@@ -41,12 +41,15 @@ def read_chains(path):
         if not fields:
             continue
         if fields[0] == "chain":
-            match = re.fullmatch(r"chain (\d+) clock (\S+) length (\d+) in (\S+) out (\S+)", " ".join(fields))
+            match = re.fullmatch(r"chain (\d+) clock (\S+) length (\d+) in (\S+) out (\S+) "
+                                 r"inversions (\d+) polarity (inverted|true)", " ".join(fields))
             if not match:
                 fail(f"{path}:{number}: unparsed chain header: {line.strip()}")
-            index, clock, length, scan_in, scan_out = match.groups()
+            index, clock, length, scan_in, scan_out, inversions, polarity = match.groups()
+            if (int(inversions) % 2 == 1) != (polarity == "inverted"):
+                fail(f"{path}:{number}: {inversions} inversions do not give polarity {polarity}")
             chains.append({"index": int(index), "clock": clock, "length": int(length),
-                           "in": scan_in, "out": scan_out, "members": []})
+                           "in": scan_in, "out": scan_out, "polarity": polarity, "members": []})
         elif len(fields) == 1 and line.startswith("  ") and chains:
             chains[-1]["members"].append(fields[0])
         else:
@@ -99,6 +102,9 @@ def main():
             elif cell.startswith("INV") and pin == "Y":
                 net = instances[name][1]["A"]
                 inversions += 1
+            elif cell.startswith("AND2") and pin == "Y" and name.startswith("scan_out_gate_"):
+                # the output gate passes the chain while scan_en is high
+                net = instances[name][1]["A"]
             else:
                 return name, pin, inversions
         fail(f"buffer loop at {net}")
@@ -119,6 +125,9 @@ def main():
                 parity ^= 1
                 previous = member
         chain["parity"] = parity
+        if parity != (chain["polarity"] == "inverted"):
+            fail(f"chain {chain['index']}: the netlist gives {'inverted' if parity else 'true'} output, "
+                 f"the chain file {chain['polarity']}")
 
     # cell models from the Liberty functions
     models_path = os.path.join(options.work, "cells.sv")

@@ -60,16 +60,12 @@ set_output_delay {*}$port_reference -min 0 $register_outputs
 
 # scan ports
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_reference 0 $core_scan_inputs
-set_output_delay {*}$core_reference 0 $core_scan_outputs
 set_input_delay {*}$port_reference 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$port_reference 0 [get_ports {scan_out[8]}]
-# the chains carry no data in this mode, so the scan ports are bounded like asynchronous ports to one core period and have no hold check
+# the chains carry no data in this mode, so the scan inputs are bounded like asynchronous ports to one core period and have no hold check
 set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency $core_period -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]
+# scan_out is held at 0 by its gate while scan_en is low, so it has no budget in this mode
 
 # resets
 set_input_delay {*}$core_reference 0 [get_ports rst_n]

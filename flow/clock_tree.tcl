@@ -21,27 +21,39 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
     -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
     -max_sink_slew $clock_sink_slew
 
-# latency chain on the trunk, in the rows below the clk pin, ahead of the root buffer
+# latency chain on the trunk, in the rows below the clk pin, ahead of the root buffer; stages are added
+# one at a time until the estimated mean arrival at the slow corner reaches its target
 set clock_port [$block findBTerm clk]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set step [ord::microns_to_dbu 1.08]
 set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set y [expr {[[$block getCoreArea] yMax] - $step}]
-set net [$clock_port getNet]
-set tree_inputs [$net getITerms]
-for {set stage 0} {$stage < $clock_delay_stages} {incr stage} {
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] "clock_delay_buffer_$stage"]
-    $buffer setLocation [expr {$x + $stage * $step}] $y
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set stage_delay 27.0
+set stages 0
+puts [format "clock tree: mean arrival %.1f ps without the latency chain" $mean]
+while {$stages < $clock_delay_stages_max && $mean + $stage_delay / 2 < $clock_mean_estimate_target} {
+    set net [$clock_port getNet]
+    set tree_inputs [$net getITerms]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] "clock_delay_buffer_$stages"]
+    $buffer setLocation [expr {$x + $stages * $step}] $y
     $buffer setPlacementStatus PLACED
+    set chain_net [odb::dbNet_create $block "clock_delay_$stages"]
+    $chain_net setSigType CLOCK
+    foreach iterm $tree_inputs {
+        $iterm disconnect
+        $iterm connect $chain_net
+    }
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_delay_$stage"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-}
-foreach iterm $tree_inputs {
-    $iterm disconnect
-    $iterm connect $net
-    puts "clock tree: [[$iterm getInst] getName] behind $clock_delay_stages stages of $clock_delay_buffer"
+    [$buffer findITerm Y] connect $chain_net
+    incr stages
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_clock_arrival clk slow]
+    set stage_delay [expr {$mean - $previous}]
+    puts [format "clock tree: mean arrival %.1f ps behind %d stages of %s" $mean $stages $clock_delay_buffer]
 }
 
 # leaf nets of the register tree that no clock gate lies behind

@@ -1,4 +1,6 @@
 set block [ord::get_db_block]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set gate_master [[ord::get_db] findMaster $scan_out_gate_cell]
 
 # scan flops by clock, west to east
 set flops [dict create]
@@ -54,6 +56,15 @@ foreach chain $chains {
     }
     set tail [[[lindex $members end] findITerm QN] getNet]
     set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+
+    # the chain's end reaches the port through an AND with scan_en, so that scan_out stays 0 in
+    # functional mode as the RTL ties it, and is never unknown after reset
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $tail
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+
     # each flop passes SI to QN inverted, and so may the port driver
     set inversions [llength $members]
     foreach iterm [$out_net getITerms] {
@@ -65,7 +76,9 @@ foreach chain $chains {
         set buffer_input [[$iterm getInst] findITerm A]
         set tie_net [$buffer_input getNet]
         $buffer_input disconnect
-        $buffer_input connect $tail
+        $buffer_input connect $gated
+        $gate setLocation {*}[[$iterm getInst] getLocation]
+        $gate setPlacementStatus PLACED
         if {[llength [$tie_net getITerms]] == 1} {
             set tie [[lindex [$tie_net getITerms] 0] getInst]
             odb::dbInst_destroy $tie

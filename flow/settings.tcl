@@ -82,6 +82,7 @@ set scan_enable_port scan_en
 set core_chain_count 8
 set chain_clocks {clk cfg_clk}
 set scan_enable_fanout 24
+set scan_out_gate_cell AND2x2_ASAP7_75t_L
 
 # placement
 set routing_layers M2-M7
@@ -97,9 +98,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 20
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # the sensor receiver and the comparator are built to the same latency, a mean of 310 ps at SS, and the tree
-# alone comes to about 230 ps, so a chain of buffers between the clk pin and the tree makes up the difference
+# alone comes to 230 to 260 ps, so a chain of buffers between the clk pin and the tree makes up the difference.
+# The routed layout reads the mean about 15 ps below the placement estimate that sizes the chain, and the
+# aim is 5 ps under 310, since the latest registers sit about 40 ps above the mean against a 350 ps cap.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_stages 3
+set clock_delay_stages_max 6
+set clock_mean_estimate_target 320
 set clock_sink_cluster_size 16
 set clock_sink_cluster_diameter 20
 # the sign-off limit on clock pin slew is 60 ps at the typical corner
