@@ -402,8 +402,21 @@ peak finder, solver, register file and fit queue in the north band near their
 pins, the resampler beside the reflected pairs and the output registers on the
 east edge. Pixel inputs are on the west edge, pixel outputs on the east edge,
 and the register port, fit record, clocks, resets and test ports on the north
-edge. The outline figures derived from the measured cell area are kept in the
-run records and fixed at RTL freeze.
+edge. The RTL was frozen at commit bef99f2, and the outline was fixed then from
+the scan netlist's measured cell area of 8,232.0 um2 and the SRAMs' 8,426.9
+um2:
+
+======== ============= ============== ===========
+outline  width (um)    height (um)    area (um2)
+======== ============= ============== ===========
+core     222.048       138.780        30,815.8
+die      226.368       143.100        32,393.3
+======== ============= ============== ===========
+
+The core edge lies 2.16 um inside the die, a multiple of the row height
+(0.27 um) and of the M4 pitch (0.048 um). The starting utilization is 54.06%
+and the aspect ratio 1.600. A later RTL change needs a reason from a report,
+a review or a failing test.
 
 Clocking and power
 ------------------

@@ -27,6 +27,9 @@ set row_height 0.27
 set site_width 0.054
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: scan cell area %.1f um2, SRAM area %.1f um2, core %.3f x %.3f um (%.1f um2), utilization %.2f%%, aspect %.3f" \

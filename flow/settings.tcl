@@ -30,6 +30,9 @@ set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* 
 # floorplan
 set target_utilization 0.54
 set aspect_ratio 1.6
+# the outline was fixed at RTL freeze (commit bef99f2) from a scan cell area of 8,232.0 um2 and the SRAMs'
+# 8,426.9 um2; later netlists are placed in it, and the floorplan prints their utilization
+set frozen_core {222.048 138.780}
 # core edge on a multiple of both the row height (0.27) and the M4 pitch (0.048)
 set core_margin 2.16
 set site_name asap7sc7p5t
