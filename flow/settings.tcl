@@ -62,7 +62,8 @@ set pin_layer_vertical M5
 
 # power grid
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 1.5}
+# at a 10.8 um M5 pitch the M1 and M2 rails dropped 2.2% of VDD at the tree's top buffers
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
 set m7_strap {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
 set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 6.0}
