@@ -13,6 +13,10 @@ layout-first        608d3f1   routed, GDS      +58.1      0         +4.9      0 
 layout-fixes        d3ff021   routed, GDS      +33.1      0         +9.2      0         0      30,816 core  ``layout-first.rst``
 place-1             d3ff021   placed           -24.7      -92.5     n/a       n/a       n/a    8,232 cells  ``layout-first.rst``
 signoff-full-1      523b57a   routed, signoff  +52.3      0         +8.0      0         0      9,171 cells  ``signoff-full-1.rst``
+place-2             77e9a6a   placed           -30.2      -156.8    n/a       n/a       n/a    8,232 cells  ``clock-latency.rst``
+signoff-full-2      77e9a6a   routed, signoff  +41.8      0         +9.0      0         0      9,226 cells  ``signoff-full-2.rst``
+power-ir-1          1cf9460   routed, IR       n/a        n/a       n/a       0         n/a    n/a          ``signoff-full-2.rst``
+signoff-full-3      1cf9460   signed off       +42.3      0         +8.9      0         0      9,239 cells  ``signoff-full-3.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
