@@ -95,3 +95,6 @@ foreach chain $chains {
 }
 close $report
 puts "scan stitch: [llength $chains] chains, lengths [lmap chain $chains { llength [lindex $chain 1] }]"
+
+# the output gates are new cells, so they join the supply nets here
+global_connect
