@@ -16,7 +16,7 @@ RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/rc.tcl flow/scan.tcl constraints/func.sdc
 stamp = $(STAMP_DIR)/$(1).sha
 
-.PHONY: all synth floorplan power-grid scan place clock-tree route gds views pictures ci-flow floorplan-check floorplan-check-fails eqcheck early function ci signoff FORCE
+.PHONY: all synth floorplan power-grid scan place clock-tree route gds views pictures ci-flow floorplan-check floorplan-check-fails equivalence early function ci signoff FORCE
 all: place
 
 # content stamps: a stamp changes only when the content of its files does, so a fresh checkout rebuilds nothing new
@@ -168,8 +168,8 @@ floorplan-check-fails:
 	@echo "floorplan check failed on tests/cases/bad_floorplan.def as expected"
 
 # the last netlist of the checks above against the RTL
-eqcheck: $(LAYOUT_DIR)/global_place.odb
-	$(EQUIV) $(BUILD_DIR)/eqcheck $(LAYOUT_DIR)/global_place.v $(SYNTH_DIR)/stages $(THREADS) $(EQUIV_BUDGET_S) $(RTL_COPY)
+equivalence: $(LAYOUT_DIR)/global_place.odb
+	$(EQUIV) $(BUILD_DIR)/equivalence $(LAYOUT_DIR)/global_place.v $(SYNTH_DIR)/stages $(THREADS) $(EQUIV_BUDGET_S) $(RTL_COPY)
 
 early: $(LAYOUT_DIR)/ci_checks.ok
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/global_place.def
@@ -180,7 +180,7 @@ function:
 
 # every landing: the RTL checks, the flow through global placement with its own checks, the equivalence
 # of its netlist with the RTL, the early sign-off of the placed design, and the floorplan check's expected failure
-ci: function ci-flow eqcheck early floorplan-check-fails
+ci: function ci-flow equivalence early floorplan-check-fails
 
 # outside CI: the whole flow to GDS, the full sign-off and the project's own checks
 signoff: gds
