@@ -61,3 +61,12 @@ netlists PASS; SLVT 3.8% of the synthesized and 3.6% of the routed cells;
 skew 25.7 ps, mean 306.0 ps, pixel-port registers 278.5 to 328.9 ps.
 
 The figures above are in ``runs/signoff.csv``, which this run wrote.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit 96d2002, with an empty build
+folder, rebuilt everything from synthesis to GDS, ran the full sign-off and
+the own checks: SIGNOFF PASS with 28 checks passed, ``record`` included (its
+figures within 2% of ``runs/signoff.csv``), and every own check passed; the
+command exited 0.
