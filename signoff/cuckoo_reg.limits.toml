@@ -82,3 +82,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 320
+
+# outline fixed at RTL freeze: 54% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 32393.3
