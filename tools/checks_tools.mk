@@ -1,1 +1,2 @@
 FOURSTATE_SIM = tools/fourstate.sh
+BENCH_SIM = tools/bench_sim.sh
