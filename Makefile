@@ -178,9 +178,10 @@ early: $(LAYOUT_DIR)/ci_checks.ok
 function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/function
 
-# every landing: the RTL checks, the flow through global placement with its own checks, the equivalence
-# of its netlist with the RTL, the early sign-off of the placed design, and the floorplan check's expected failure
-ci: function ci-flow equivalence early floorplan-check-fails
+# every landing: the RTL checks, the expected outputs against a fresh run of their generator, the flow through
+# global placement with its own checks, the equivalence of its netlist with the RTL, the early sign-off of the
+# placed design, and the expected failures of the floorplan check and the regeneration check
+ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad
 
 # outside CI: the whole flow to GDS, the full sign-off and the project's own checks
 signoff: gds

@@ -18,7 +18,7 @@ CELL_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(CELL_LIBERTY_DIR)/asap7sc7p5t
     SIMPLE_$(vt)_TT_nldm_211120.lib.gz AO_$(vt)_TT_nldm_211120.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
     SEQ_$(vt)_TT_nldm_220123.lib))
 
-OWN_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks
+OWN_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks check-lanes check-cases check-solver
 
 .PHONY: check-own check-own-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -43,6 +43,18 @@ check-feedback:
 
 check-clocks:
 	python3 checks/clock_report.py --layout $(CHECK_LAYOUT) --work $(CHECK_WORK)/clock_report
+
+# every bench run at 7 and 11 lanes, each lane count built in its own folder
+check-lanes:
+	python3 checks/lane_counts.py --simulator "$(BENCH_SIM)" --work $(CHECK_WORK)/lane_counts
+
+# the committed expected outputs, all lane counts, against a fresh run of their generator
+check-cases:
+	python3 checks/regenerate_cases.py --work $(CHECK_BUILD)/tests/cases
+
+# every solver product saturated in turn from the solver's inputs, against the model's arithmetic
+check-solver:
+	python3 checks/solver_unit.py --simulator "$(FOURSTATE_SIM)" --work $(CHECK_WORK)/solver_unit
 
 # expected failures, each on a damaged input
 check-own-bad: $(addsuffix -bad,$(OWN_CHECKS))
@@ -98,3 +110,34 @@ check-clocks-bad:
 	grep -E "^missed at SS: insertion delay, skew" $(CHECK_WORK)/bad/clock_report.txt
 	tail -1 $(CHECK_WORK)/bad/clock_report.txt | grep -qx FAIL
 	@echo "clock report failed on a clock leaf net with ten times its resistance and capacitance, as expected"
+
+check-lanes-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	python3 checks/lane_counts.py --simulator "$(BENCH_SIM)" --work $(CHECK_WORK)/bad/lane_counts \
+	    --lanes 11 --runs lags --expected tests/cases > $(CHECK_WORK)/bad/lane_counts.txt; test $$? -eq 1
+	grep -E "^ +lags +3696 +[1-9][0-9]* +[0-9.]+ +fail$$" $(CHECK_WORK)/bad/lane_counts.txt
+	grep -F "cycle 600 fit: valid 1 data 00ff0001fffd88e80000021c, expected valid 1 data 00ef0001fffd3503fffef685" \
+	    $(CHECK_WORK)/bad/lane_counts.txt
+	tail -1 $(CHECK_WORK)/bad/lane_counts.txt | grep -qx FAIL
+	@echo "the 11-lane design failed the lags run against the 9-lane expected outputs, as expected"
+
+check-cases-bad:
+	python3 tests/cases/make_bad_model.py $(CHECK_WORK)/bad
+	python3 checks/regenerate_cases.py --work $(CHECK_WORK)/bad/cases --model $(CHECK_WORK)/bad/bad_cuckoo_reg_model.py \
+	    > $(CHECK_WORK)/bad/regenerate_cases.txt; test $$? -eq 1
+	test "$$(grep -c '^  differs ' $(CHECK_WORK)/bad/regenerate_cases.txt)" -eq 6
+	test "$$(grep -c -E '^  differs (lanes_(7|11)/)?fit_queue/(fit|cmd).hex at line' $(CHECK_WORK)/bad/regenerate_cases.txt)" -eq 6
+	tail -1 $(CHECK_WORK)/bad/regenerate_cases.txt | grep -qx FAIL
+	@echo "the regenerated expected outputs differed in the fit queue run at every lane count with a three-deep queue, as expected"
+
+check-solver-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	python3 checks/damage_solver.py rtl/solver.sv $(CHECK_WORK)/bad/solver_gain_flag.sv
+	python3 checks/solver_unit.py --simulator "$(FOURSTATE_SIM)" --work $(CHECK_WORK)/bad/solver_unit \
+	    --swap rtl/solver.sv=$(CHECK_WORK)/bad/solver_gain_flag.sv > $(CHECK_WORK)/bad/solver_unit.txt; test $$? -eq 1
+	test "$$(grep -c -E '^  case gain_error[01][+-], record of line [0-9]+: status_sat 0, expected 1$$' \
+	    $(CHECK_WORK)/bad/solver_unit.txt)" -eq 4
+	grep -qx "  8 mismatches" $(CHECK_WORK)/bad/solver_unit.txt
+	tail -1 $(CHECK_WORK)/bad/solver_unit.txt | grep -qx FAIL
+	@echo "solver unit bench failed on the four gain product cases with their flag taken outside update stage 4, as expected"
+

@@ -1,13 +1,16 @@
 `timescale 1ns/1ps
 
-module cuckoo_reg_tb;
+module cuckoo_reg_tb #(
+    parameter int LAG_COUNT = 9
+);
 
     localparam int LATENCY = 312;
     localparam int HISTORY = 1024;
     localparam int STIMULUS_DEPTH = 32768;
     localparam int FIT_DEPTH = 4096;
     localparam int COMMAND_DEPTH = 1024;
-    localparam logic [31:0] ID_VALUE = 32'h43520109;
+    localparam logic [31:0] ID_VALUE = 32'h43520100 + 32'(LAG_COUNT);
+    localparam logic [31:0] SHIFT_LIMIT = 32'(LAG_COUNT - 2);
     localparam real CFG_PERIOD_NS = 5.0;
 
     localparam logic [7:0] OP_END = 8'd0;
@@ -51,7 +54,9 @@ module cuckoo_reg_tb;
     logic [8:0]   scan_in = '0;
     logic [8:0]   scan_out;
 
-    cuckoo_reg dut (
+    cuckoo_reg #(
+        .LAG_COUNT (LAG_COUNT)
+    ) dut (
         .clk                   (clk),
         .rst_n                 (rst_n),
         .cfg_clk               (cfg_clk),
@@ -92,6 +97,8 @@ module cuckoo_reg_tb;
     int seed = 1;
     string test = "workload";
     string folder;
+    string expected_root = "tests/cases";
+    string expected_folder;
     int errors = 0;
     int report_limit = 12;
 
@@ -117,11 +124,14 @@ module cuckoo_reg_tb;
         end
         if ($value$plusargs("report_limit=%d", report_limit)) begin
         end
+        if ($value$plusargs("expected=%s", expected_root)) begin
+        end
         folder = {"tests/cases/", test, "/"};
+        expected_folder = {expected_root, "/", test, "/"};
         $readmemh({folder, "stim.hex"}, stimulus);
-        $readmemh({folder, "expect.hex"}, expected);
-        $readmemh({folder, "fit.hex"}, fit_events);
-        $readmemh({folder, "cmd.hex"}, commands);
+        $readmemh({expected_folder, "expect.hex"}, expected);
+        $readmemh({expected_folder, "fit.hex"}, fit_events);
+        $readmemh({expected_folder, "cmd.hex"}, commands);
         for (int index = 0; index < STIMULUS_DEPTH; index++) begin
             if (stimulus[index][279:264] === 16'd0) begin
                 break;
@@ -130,6 +140,9 @@ module cuckoo_reg_tb;
         end
         $display("test %s, seed %0d, clk period %0.6f ns, %0d cycles", test, seed, period_ns,
                  total_cycles);
+        if (LAG_COUNT != 9 || expected_root != "tests/cases") begin
+            $display("LAG_COUNT %0d, expected outputs from %s", LAG_COUNT, expected_folder);
+        end
         if (total_cycles == 0) begin
             $display("no stimulus in %s", folder);
             $display("BENCH FAIL");
@@ -384,8 +397,8 @@ module cuckoo_reg_tb;
         shadow[1] = 32'h4;
         shadow[2] = 32'hfae1;
         shadow[3] = 32'hff;
-        shadow[4] = 32'hfffffff9;
-        shadow[5] = 32'h7;
+        shadow[4] = -SHIFT_LIMIT;
+        shadow[5] = SHIFT_LIMIT;
     endfunction
 
     initial begin
