@@ -37,6 +37,9 @@ STAMP_FILES_clock_tree = flow/clock_tree.tcl
 STAMP_FILES_global_route = flow/global_route.tcl
 STAMP_FILES_shift_hold = flow/shift_hold.tcl constraints/shift.sdc
 STAMP_FILES_detail_route = flow/detail_route.tcl
+STAMP_FILES_clock_balance = flow/clock_balance.tcl
+STAMP_FILES_route_shift_hold = flow/route_shift_hold.tcl
+STAMP_FILES_finish = flow/finish.tcl
 STAMP_FILES_gds_merge = flow/gds_merge.py
 STAMP_FILES_abstract = flow/settings.tcl flow/abstract.tcl
 STAMP_FILES_timing_model = flow/settings.tcl flow/views.tcl constraints/func.sdc
@@ -85,8 +88,19 @@ $(LAYOUT_DIR)/shift_hold.odb: $(LAYOUT_DIR)/global_route.odb $(call stamp,shift_
 	$(PNR) -log $(LAYOUT_DIR)/shift_hold.log flow/shift_hold.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/shift_hold.log; exit 1)
 	@head -2 $(LAYOUT_DIR)/shift_hold.rpt
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/shift_hold.odb $(call stamp,detail_route)
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/shift_hold.odb $(call stamp,detail_route)
 	$(PNR) -log $(LAYOUT_DIR)/detail_route.log flow/detail_route.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/detail_route.log; exit 1)
+
+$(LAYOUT_DIR)/clock_balance.odb: $(LAYOUT_DIR)/route.odb $(call stamp,clock_balance)
+	$(PNR) -log $(LAYOUT_DIR)/clock_balance.log flow/clock_balance.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/clock_balance.log; exit 1)
+	@head -2 $(LAYOUT_DIR)/clock_balance.rpt
+
+$(LAYOUT_DIR)/route_shift_hold.odb: $(LAYOUT_DIR)/clock_balance.odb $(call stamp,route_shift_hold)
+	$(PNR) -log $(LAYOUT_DIR)/route_shift_hold.log flow/route_shift_hold.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/route_shift_hold.log; exit 1)
+	@head -2 $(LAYOUT_DIR)/route_shift_hold.rpt
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route_shift_hold.odb $(call stamp,finish)
+	$(PNR) -log $(LAYOUT_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/finish.log; exit 1)
 	@head -3 $(LAYOUT_DIR)/final.rpt
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamp,gds_merge)

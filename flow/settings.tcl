@@ -112,8 +112,12 @@ set clock_sink_cluster_size 16
 set clock_sink_cluster_diameter 20
 # the sign-off limit on clock pin slew is 60 ps at the typical corner
 set clock_sink_slew 40
+# skew limit of the routed tree's repair on extracted wires
+set clock_routed_skew 10
 
 # routing and repair
 set routing_adjustment 0.3
 set hold_margin 10
+# after routing, hold is mended only where it fell under 5 ps, which is kept for flat timing at the chip level
+set routed_hold_margin 5
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}

@@ -47,3 +47,77 @@ the tree alone estimated 272.8 ps and two stages were added.
 The window leaves little room: with a mean of exactly 310 ps the worst
 insertion delay would be about 349 ps. A tree with less spread between its
 gated and free branches would give more.
+
+Margin to the insertion cap
+---------------------------
+
+In run signoff-full-3 the worst insertion delay at SS was 342.1 ps, 7.9 ps
+under the 350 ps cap, and the aim was at least 15 ps with the mean and the
+pixel-port window unchanged. The worst delay is a late arrival, with the
+5% late derates of cells and wires and the slower late slews, while the mean
+is taken midway between early and late. In that layout the late arrivals of
+the registers averaged 327.3 ps against a middle of 306.0 ps, so 21.3 ps of
+the 36.1 ps between the mean and the worst register are the late derate of
+the whole clock path, and 14.8 ps are spread.
+
+The spread, by the registers behind each clock gate (late arrivals at SS):
+
+================================== ======= ============ =========
+branch                             flops   mean (ps)    max (ps)
+================================== ======= ============ =========
+free registers                     4,602   324.4        332.5
+reflected buffer capture gate      512     334.4        342.1
+resampler gate                     2,653   330.5        338.3
+solver precompute gate             539     328.0        335.5
+other 19 gates                     16 to   324.3 to     325.6 to
+                                   542     333.5        334.4
+SRAM clock pins (pair b, trans)    4       333.4 to     337.4
+                                           337.4
+================================== ======= ============ =========
+
+The tree builder reported its own tree balanced to 7.2 ps, so the spread
+arises after it, from legalization, repair and routing. The capture gate's
+512 registers span 103 um across the reflected buffer's SRAM rows, and their
+leaf wires came out slower than estimated. The SRAM clock pins hang on
+buffers of their own, fed from the net above the nearest leaf, which puts a
+buffer and a longer wire ahead of the pin.
+
+Each attempt below was run from the placed database of the same netlist,
+through routing, and measured by ``make check-clocks`` (figures at SS, in ps).
+
+============================================= ======= ======= ====== ============== ================================
+attempt                                       worst   mean    skew   pixel ports    result
+============================================= ======= ======= ====== ============== ================================
+layout of signoff-full-3                      342.1   306.0   25.7   278.5-328.9    7.9 ps to the cap
+1. tree built to 8 ps of skew, not 20         342.1   306.0   25.7   278.5-328.9    no change, the builder's own
+                                                                                    estimate was already 7.2 ps
+2. tree repaired on global-route wires        347.8   312.0   29.2   284.8-339.4    worse, the estimates move the
+                                                                                    tree the wrong way
+3. SRAM clock buffers sized and fed by their  340.4   304.8   21.7   279.5-329.4    SRAM pins 327-336, a feed one
+   arrival at the slow corner                                                       level up slowed its subtree
+4. tree balanced on estimates from the        378.5   329.5   40.7   294.7-362.8    worse, the chain was sized on
+   extraction rules                                                                 estimates 20 ps low
+5. routed tree repaired on extracted wires,   338.1   307.8   19.5   280.5-331.2    kept, 11.9 ps to the cap
+   hold mended after it
+3 and 5 together                              340.4   304.8   21.7   279.5-329.4    the routed rounds were undone,
+                                                                                    hold fell to -1.8 ps
+============================================= ======= ======= ====== ============== ================================
+
+Attempt 5 is the flow now. After detailed routing, the stage
+``flow/clock_balance.tcl`` evens the routed tree out on extracted wires in
+rounds judged by skew, each of which must keep hold met, and then mends hold
+where it fell under 5 ps (``routed_hold_margin``). The stage
+``flow/route_shift_hold.tcl`` does the same for hold in ``shift``. In the
+trial build the repair kept two rounds (skew by its own count from 35.6 to
+30.5 ps, hold from 9.2 to 0.1 ps), and hold was then mended with 492
+buffers in ``func`` and none in ``shift``.
+
+The margin stays under 15 ps. After attempt 5 the late arrivals average
+329.2 ps against a middle of 307.8 ps, and the latest pins are the SRAM clock
+pins of pair b (338.1 ps) and the capture registers (337.9 ps), 8.9 ps over
+the late average. The repair cannot move these further, because every round
+that did so broke hold, and with a mean of 310 ps the late derate alone puts
+the average register at about 331.5 ps. A margin of 15 ps at that mean would
+need every register and SRAM clock pin within 3.5 ps of the average late
+arrival. The best layout keeps 11.9 ps (attempt 5).
+
