@@ -18,7 +18,8 @@ CELL_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(CELL_LIBERTY_DIR)/asap7sc7p5t
     SIMPLE_$(vt)_TT_nldm_211120.lib.gz AO_$(vt)_TT_nldm_211120.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
     SEQ_$(vt)_TT_nldm_220123.lib))
 
-OWN_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks check-lanes check-cases check-solver
+OWN_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks check-lanes check-cases check-solver \
+    check-pins check-views
 
 .PHONY: check-own check-own-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -55,6 +56,10 @@ check-cases:
 # every solver product saturated in turn from the solver's inputs, against the model's arithmetic
 check-solver:
 	python3 checks/solver_unit.py --simulator "$(FOURSTATE_SIM)" --work $(CHECK_WORK)/solver_unit
+
+# the pin and supply tables of the integration notes, generated from the routed layout
+check-pins:
+	python3 checks/pin_table.py $(CHECK_LAYOUT)/final.def --document doc/integration.rst
 
 # expected failures, each on a damaged input
 check-own-bad: $(addsuffix -bad,$(OWN_CHECKS))
@@ -141,3 +146,33 @@ check-solver-bad:
 	tail -1 $(CHECK_WORK)/bad/solver_unit.txt | grep -qx FAIL
 	@echo "solver unit bench failed on the four gain product cases with their flag taken outside update stage 4, as expected"
 
+# hand-off views read back as the chip level reads them, against sign-off's own figures
+SIGNOFF_REPORT = $(CHECK_BUILD)/signoff/full/report.json
+VIEWS_CHECK = $(or $(PYTHON_EXE),python3) checks/views_check.py --layout $(CHECK_LAYOUT) --router "$(PNR)" \
+    --report $(SIGNOFF_REPORT) --threads $(CHECK_THREADS)
+
+.PHONY: check-views check-views-bad
+check-views:
+	$(VIEWS_CHECK) --views $(CHECK_BUILD)/views --work $(CHECK_WORK)/views
+
+check-views-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	python3 checks/damage_views.py $(CHECK_BUILD)/views $(CHECK_WORK)/bad/views
+	$(VIEWS_CHECK) --views $(CHECK_WORK)/bad/views --work $(CHECK_WORK)/bad/views_check --parts lef,gds,timing \
+	    > $(CHECK_WORK)/bad/views_check.txt; test $$? -eq 1
+	test "$$(grep -c 'report was not made on' $(CHECK_WORK)/bad/views_check.txt)" -eq 0
+	grep "pin trans_in_valid is on the east edge, not west" $(CHECK_WORK)/bad/views_check.txt
+	grep "pin trans_in_valid: abstract shapes .* not in the GDS" $(CHECK_WORK)/bad/views_check.txt
+	grep "the abstract obstructs M9 with 1 shapes beside the supply pins" $(CHECK_WORK)/bad/views_check.txt
+	grep -E "func SS setup slack -?[0-9.]+ ps differs from sign-off's" $(CHECK_WORK)/bad/views_check.txt
+	test "$$(grep -c 'shift .* differs from sign-off' $(CHECK_WORK)/bad/views_check.txt)" -eq 0
+	tail -1 $(CHECK_WORK)/bad/views_check.txt | grep -qx FAIL
+	@echo "views check failed on a pixel input moved to the east edge, M9 obstructed and func budgets without reference register, as expected"
+
+check-pins-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	awk '/^ *- cfg_rdata\[/ { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }' $(CHECK_LAYOUT)/final.def \
+	    > $(CHECK_WORK)/bad/no_rdata.def
+	python3 checks/pin_table.py $(CHECK_WORK)/bad/no_rdata.def > $(CHECK_WORK)/bad/pin_table.txt 2>&1; test $$? -eq 1
+	grep -q "PINS says 723 pins, the section holds 691" $(CHECK_WORK)/bad/pin_table.txt
+	@echo "pin table failed on a DEF without the cfg_rdata pins, as expected"

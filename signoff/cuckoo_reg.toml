@@ -45,3 +45,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[rebuilt]]
+committed = "views/cuckoo_reg.lef"
+built = "build/views/cuckoo_reg.lef"
+
+[[rebuilt]]
+committed = "views/cuckoo_reg_*.lib"
+built = "build/views/cuckoo_reg_*.lib"
