@@ -24,6 +24,19 @@ def bench_runs(design):
     return runs
 
 
+# the sign-off bench may not override the design's parameters, and netlists have none, so the bench passes its
+# lane count on to the design only in a copy made for this check
+def bench_copy(work):
+    text = open(BENCH).read()
+    text, count = re.subn(r"^(\s*)cuckoo_reg dut \(", r"\1cuckoo_reg #(.LAG_COUNT (LAG_COUNT)) dut (", text, flags=re.M)
+    if count != 1:
+        raise SystemExit(f"{BENCH}: no instance 'cuckoo_reg dut' to pass the lane count to")
+    path = os.path.join(work, os.path.basename(BENCH))
+    with open(path, "w") as target:
+        target.write(text)
+    return path
+
+
 def simulate(options, design, lanes, expected, test, seed, work):
     needed = [os.path.join("tests/cases", test, "stim.hex")]
     needed += [os.path.join(expected, test, name) for name in EXPECTED_FILES]
@@ -32,7 +45,7 @@ def simulate(options, design, lanes, expected, test, seed, work):
         return dict(result="fail", note=f"missing {', '.join(missing)}")
 
     command = shlex.split(options.simulator) + [work, design["bench"]["top"], str(seed), f"LAG_COUNT={lanes}"]
-    command += MODELS + design["files"] + [BENCH]
+    command += MODELS + design["files"] + [bench_copy(work)]
     command += [f"+test={test}", f"+seed={seed}", f"+expected={expected}", "+report_limit=3"]
     start = time.time()
     try:

@@ -54,9 +54,7 @@ module cuckoo_reg_tb #(
     logic [8:0]   scan_in = '0;
     logic [8:0]   scan_out;
 
-    cuckoo_reg #(
-        .LAG_COUNT (LAG_COUNT)
-    ) dut (
+    cuckoo_reg dut (
         .clk                   (clk),
         .rst_n                 (rst_n),
         .cfg_clk               (cfg_clk),
