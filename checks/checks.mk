@@ -1,5 +1,9 @@
 CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 include tools/checks_tools.mk
+# the router command of the views' read-back, when this file is run on its own
+ifeq ($(origin PNR),undefined)
+include tools/tools.mk
+endif
 
 # the scripts share checks/cell_models.py, and no byte code is left beside it
 export PYTHONDONTWRITEBYTECODE = 1

@@ -22,7 +22,7 @@ Notes that the run printed and that limit what it shows:
 
 * paths that touch ``fakeram_256x128`` are estimates, because its timing view
   is typical only, and power and IR drop count the SRAMs at 3.5 mW each;
-* ``rtl``: 918 of 36,377 compare points (resampler outputs) rest on 20,000
+* ``rtl``: 916 of 36,377 compare points (resampler outputs) rest on 20,000
   random cycles, not on a proof;
 * ``drc``: the deck ran on 69 of the die's 345 windows, and 33,461 markers in
   14 rules that stock blocks break too are not judged; ASAP7 has no LVS deck,
