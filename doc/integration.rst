@@ -1,70 +1,394 @@
 Cuckoo-REG integration notes
 ============================
 
-``cuckoo_reg`` is delivered as a flat hardened block with its GDS, abstract
-LEF, Liberty timing views at SS, TT and FF, the final netlist, its SPEF and
-the SDC of each mode. The ports, registers and handshakes are specified in
-the Cuckoo-REG interface specification.
+``cuckoo_reg`` is delivered to the chip as a flat hardened block in ASAP7. It
+holds six ``fakeram_256x128`` SRAMs and 58,582 placed standard cells (run
+signoff-full-4), runs the pixel path on ``clk`` at 937.5 MHz and the register
+port on ``cfg_clk`` at 200 MHz, and is fed on its own M9 supply straps. The
+ports, registers and handshakes are specified in the Cuckoo-REG interface
+specification, and the function, resets and floorplan in the Cuckoo-REG
+specification.
 
-Placement at the top
---------------------
+Every figure names the run it comes from. The layout figures are from run
+signoff-full-4 on commit 129a8c1, the layout that passed the full sign-off
+and whose views are committed, and they change whenever the block is
+rebuilt.
 
-The block is a rectangle of 1.6:1 with its long side west to east. The pixel
-inputs are on the west edge, the pixel outputs on the east edge, and the
-register port, fit record, clocks, resets and test ports on the north edge,
-with ``clk`` near the middle. The sensor receiver belongs on the west side
-and the defect comparator on the east side, because the pixel streams are not
-retimed between the blocks. The fit record crosses the die to the swath
-controller and has 590 ps of the period outside the block.
+Outline
+-------
+
+Positions in this document are measured from the die's lower-left corner.
+
+======== ============ ============= ===========================
+outline  width (um)   height (um)   lower-left corner (um)
+======== ============ ============= ===========================
+die      226.368      143.100       0, 0
+core     222.048      138.780       2.160, 2.160
+======== ============ ============= ===========================
+
+The outline was fixed at RTL freeze (commit 77e9a6a) and is the same in run
+signoff-full-4, whose die area (32,393.3 um2) sign-off holds to its goal. The long side runs west to east. The sensor receiver belongs
+on the west side and the defect comparator on the east side, because the
+pixel streams pass between the three blocks without retiming. The register
+port, the fit record, the clocks, the resets and the test ports leave from
+the north edge. The fit record crosses the die to the swath controller. The
+south edge has no pins.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed layout into ``build/views``.
+
+============= ================================================================= ===========================
+view          content                                                           corners
+============= ================================================================= ===========================
+GDS           the routed layout merged with the kit's standard cells. Each SRAM
+              is an empty cell ``fakeram_256x128``, because the kit has no
+              layout for it.
+abstract LEF  the outline, the signal pins, the ``VDD`` and ``VSS`` straps on
+              M9 as pins, and obstructions
+Liberty       timing model of the routed block in ``func`` mode                 SS, TT, FF
+netlist       the routed netlist with its scan chains and scan output gates,
+              without tap and filler cells
+SPEF          parasitics of the routed layout                                   max RC (for SS), min RC
+                                                                                (for FF), typical (for TT)
+SDC           the constraints of ``func`` and of ``shift``, each readable on
+              its own
+scan chains   every chain from ``scan_in`` to ``scan_out`` in order, with its
+              clock, length, inversions and polarity
+============= ================================================================= ===========================
+
+``make check-views`` reads the written views back as the chip level reads
+them, and sign-off's ``rebuilt`` check compares the committed abstract and
+timing models in ``views/`` with those built from the layout that it judges.
+The checks that cover each view:
+
+============= ============================================= ================================ ========================
+view          check                                         result                           run
+============= ============================================= ================================ ========================
+abstract LEF  placed as a macro in an empty trial top of    size equal to the die, 721 of    ``make check-own``,
+              the router                                    721 pins on their edge, M1 to    signoff-full-4
+                                                            M7 obstructed whole, M8 by the
+                                                            14 straps, M9 free
+abstract LEF  the committed copy against the one built      equal                            signoff-full-4
+              from the layout (``rebuilt``)
+GDS           outline and pins against the abstract         723 of 723 pins equal, with      ``make check-own``,
+                                                            their labels                     signoff-full-4
+GDS           design rules, on 69 of the die's 345 windows  0 violations. 33,505 markers in  signoff-full-4
+                                                            14 stock rules are not judged.
+GDS           metal and vias traced to the cells' pins      0 shorts, 0 of 64,507 nets open, signoff-full-4
+              (ASAP7 has no LVS deck)                       723 of 723 port labels on their
+                                                            pins
+Liberty       each corner against flat timing of the        at most 0.99 ps apart (TT,       ``make check-own``,
+              netlist with its SPEF, at the pixel ports     clock to output, early)          signoff-full-4
+              and the fit record
+Liberty       the committed copies against those built      within 1%                        signoff-full-4
+              from the layout (``rebuilt``)
+netlist       equivalence with the synthesized netlist,     392 of 392 outputs and 11,714    signoff-full-4
+              ``scan_en`` and ``test_mode`` at 0            of 11,714 registers proved
+netlist       the twelve testbench runs on the synthesized  24 of 24 pass, from four start   signoff-full-4
+              and the routed netlist                        states each
+netlist, SPEF the hand-off files in fresh timer sessions,   within 0.62 ps of sign-off's     ``make check-own``,
+and SDC       worst setup and hold in each mode and corner  worst slack                      signoff-full-4
+SPEF          the sign-off's own extraction at SS, TT, FF   0 of 64,317 loaded nets without  signoff-full-4
+                                                            parasitics
+SDC           sign-off checks of both modes (constraints,   pass, 16 exceptions, each with   signoff-full-4
+              coverage, exceptions)                         its reason
+scan chains   shift through all nine chains at 10 ns        pass, 0 errors                   ``make check-own``,
+                                                                                             signoff-full-4
+============= ============================================= ================================ ========================
+
+The platform has one set of extraction rules, so sign-off times SS, TT and
+FF with one extraction (69.83 pF of wire, run signoff-full-4), and the SPEF
+files named for max RC, min RC and typical are copies of it. The read-back
+figures are recorded in the run record of the views' read-back in
+``runs/``.
+
+Pins
+----
+
+Signal pins are M4 shapes of 0.084 by 0.024 um on the west and east edges and
+M5 shapes of 0.024 by 0.084 um on the north edge, each touching the die edge.
+A position is the pin's centre along its edge, y on the west and east edges
+and x on the north edge. The pins were placed for wire length, not in bit
+order, so a bus is given by the span of its pins, and it is split where two
+of its neighbouring pins lie more than 20 um apart. Pins of different buses
+interleave within their spans.
+
+The table is generated by ``checks/pin_table.py`` from the routed DEF of run
+signoff-full-4 (commit 129a8c1), with
+``python3 checks/pin_table.py build/layout/final.def``. The same command prints
+the supply table in Supplies and IR drop, and ``--bits`` gives one row for
+each pin. The script fails on a DEF that lacks a port of the RTL top, holds
+a pin that is not one, or has a pin off the die edge, and ``make
+check-pins`` fails when a line of either table is missing from this
+document.
+
+===== ============================= === ===== ==== ================== ================
+edge  port                          dir layer pins position (um)      least pitch (um)
+===== ============================= === ===== ==== ================== ================
+west  ``refl_in_data[19:16,3:0]``   in  M4    8    2.076 to 3.036     0.096
+west  ``trans_in_data[127:0]``      in  M4    128  59.580 to 98.076   0.096
+west  ``refl_in_data[127:20,15:4]`` in  M4    120  83.100 to 102.204  0.096
+west  ``trans_in_swath_start``      in  M4    1    118.236
+west  ``refl_in_swath_start``       in  M4    1    118.428
+west  ``refl_in_line_start``        in  M4    1    119.196
+west  ``refl_in_valid``             in  M4    1    119.292
+west  ``trans_in_line_start``       in  M4    1    119.388
+west  ``trans_in_valid``            in  M4    1    119.580
+north ``scan_in[8:6]``              in  M5    3    0.732 to 0.924     0.096
+north ``rst_n``                     in  M5    1    82.620
+north ``fit_data[95:0]``            out M5    96   83.676 to 112.380  0.096
+north ``test_mode``                 in  M5    1    85.308
+north ``cfg_rst_n``                 in  M5    1    87.708
+north ``scan_en``                   in  M5    1    87.996
+north ``cfg_req``                   in  M5    1    88.956
+north ``cfg_wdata[31:0]``           in  M5    32   90.012 to 105.660  0.096
+north ``cfg_addr[7:0]``             in  M5    8    92.796 to 94.140   0.096
+north ``fit_ready``                 in  M5    1    93.564
+north ``fit_valid``                 out M5    1    93.660
+north ``cfg_write``                 in  M5    1    93.756
+north ``cfg_ack``                   out M5    1    94.236
+north ``cfg_rdata[31:0]``           out M5    32   94.908 to 100.476  0.096
+north ``cfg_clk``                   in  M5    1    95.676
+north ``clk``                       in  M5    1    113.196
+north ``scan_out[8:0]``             out M5    9    178.140 to 179.580 0.096
+north ``scan_in[5:0]``              in  M5    6    225.084 to 225.564 0.096
+east  ``trans_out_data[127:0]``     out M4    128  0.732 to 13.020    0.096
+east  ``refl_out_data[127:0]``      out M4    128  12.924 to 86.364   0.096
+east  ``refl_out_valid``            out M4    1    88.476
+east  ``refl_out_line_start``       out M4    1    88.764
+east  ``trans_out_line_start``      out M4    1    88.860
+east  ``trans_out_valid``           out M4    1    89.052
+east  ``refl_out_swath_start``      out M4    1    89.628
+east  ``trans_out_swath_start``     out M4    1    89.724
+===== ============================= === ===== ==== ================== ================
 
 Clocks and latency
 ------------------
 
-``clk`` (937.5 MHz) and ``cfg_clk`` (200 MHz) are asynchronous. Only
+``clk`` (1.066667 ns) and ``cfg_clk`` (5.0 ns) are asynchronous. Only
 register-to-register paths cross between them, each through a two-stage
 synchronizer or behind one, bounded by one ``clk`` period with its hold check
-cut.
+cut. In ``shift`` both clocks run at 10 ns.
 
 The sensor receiver, this block and the comparator are built to one clock
-latency, because the pixel streams pass between them without retiming: a
-mean insertion delay of 310 ps at SS, with every register on a pixel port
-between 270 and 350 ps. The port budgets (430 ps on the pixel inputs, 480 ps
-on the pixel outputs) count from that mean. The top level must deliver
-``clk`` to the block's pin with the same latency as to the neighbours' pins.
-The measured latencies of the delivered layout are in the run records.
+latency, because the pixel streams pass between them without retiming. The
+rule is given in the Cuckoo-REG specification, section Clocking and power. At
+SS it asks for a mean insertion delay of 310 ps from the ``clk`` pin, every
+register on a pixel port between 270 and 350 ps, no insertion delay above
+350 ps and a skew within 80 ps. The rule is set at SS only, and the TT and FF
+rows show where the same tree lands.
+
+============ ============= ================ ==================== ===========
+corner       mean (ps)     worst (ps)       pixel ports (ps)     skew (ps)
+============ ============= ================ ==================== ===========
+SS           307.8         338.1            280.5 to 331.2       19.5
+TT           225.7         250.7            203.6 to 244.2       19.0
+FF           178.7         200.6            159.7 to 194.3       19.9
+rule at SS   310           at most 350      270 to 350           within 80
+============ ============= ================ ==================== ===========
+
+The figures are from ``make check-clocks`` on the layout of run signoff-full-4
+(commit 129a8c1). The mean is taken over the 11,635 registers on ``clk``,
+midway between early and late arrival. The worst insertion delay covers those
+registers, the 23 clock gates and the six SRAM clock pins, and the skew
+covers the registers and SRAM clock pins. The pixel-port window covers the
+524 registers on pixel ports (262 inputs, 262 outputs), from the earliest
+early to the latest late arrival. The check read the layout's one extraction
+and the SRAM's typical view at every corner, with the ``clk`` pin driven by a
+``BUFx4_ASAP7_75t_L`` as the constraints model it. At SS the mean lies 2.2 ps
+below the shared 310 ps, and the top counts that difference together with
+the skew between the blocks' pins. The worst insertion delay is a late
+arrival, with the 5% late derates, and leaves 11.9 ps to the 350 ps cap.
+
+At the ``clk`` pin the top must:
+
+* deliver ``clk`` to this block, the sensor receiver and the comparator with
+  the same insertion delay, at every corner. Each block's latency counts from
+  its own pin and the port budgets below count from the mean register latency
+  inside the block, so any skew between the three pins is not budgeted in the
+  block and must be closed at the top.
+* drive the pin with an edge no slower than a ``BUFx4_ASAP7_75t_L`` gives,
+  because every figure above assumes that driver.
+* time the pixel interfaces at TT and FF with the Liberty views, because the
+  shared rule holds the three blocks together at SS only.
+
+Port budgets are the share of the period outside the block, counted from
+the mean register latency of the port's clock. The minimum delay outside the
+block is 0 ps for every port. The mean latency of ``cfg_clk`` is 59.9 ps at
+SS (run signoff-full-4).
+
+=============================== ============ ==========================
+ports                           budget (ps)  clock
+=============================== ============ ==========================
+``trans_in_*``, ``refl_in_*``   430          ``clk``
+``trans_out_*``, ``refl_out_*`` 480          ``clk``
+``fit_*``                       590          ``clk``
+``cfg_*``                       2,500        ``cfg_clk``
+every port in ``shift``         2,000        the port's own clock
+=============================== ============ ==========================
+
+The constraints model every input as driven by a ``BUFx2_ASAP7_75t_L`` and
+every output as loaded with 4 fF, and the ``fit_*`` outputs with 10 fF.
 
 Resets
 ------
 
-Both resets are active low and pass a two-stage synchronizer on their own
-clock for assertion and release, so both clocks must run while a reset is
-asserted. ``rst_n`` must be held for at least 32 ``clk`` cycles and
-``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. A register write whose
-``cfg_ack`` rose before ``rst_n`` was released is undone by that reset, so
-software that resets the core writes its configuration again afterwards.
+Both resets are active low and asynchronous at the pins. Each passes a
+two-stage synchronizer on its own clock for assertion and release, so both
+clocks must run while a reset is asserted. In ``func`` each reset pin is
+bounded to one ``clk`` period to its synchronizer, with no hold check.
 
-Supplies and power
-------------------
+============= =========== ====================== ==================
+reset         clock       minimum length         synchronizer
+============= =========== ====================== ==================
+``rst_n``     ``clk``     32 ``clk`` cycles      ``u_core_reset``
+``cfg_rst_n`` ``cfg_clk`` 4 ``cfg_clk`` cycles   ``u_cfg_reset``
+============= =========== ====================== ==================
 
-The supply pins are the block's M9 straps (``VDD`` and ``VSS``), fed from the
-top level's bumps. Signals route on M2 to M7, and M8 and M9 carry power only.
-The block's static IR drop is held to 2% of the supply on each rail with
-3.5 mW for each SRAM. The limit applies to the block alone, so the top level
-budgets its own drop on top of the block's figure.
+The minimum lengths are derived in the Cuckoo-REG specification, section
+Resets, and hold at power-up too. The ``clk`` domain is in reset at a rising
+edge when ``rst_n`` was low at the edge two cycles before. A register write
+whose ``cfg_ack`` rose before ``rst_n`` was released is undone by that reset,
+so software that resets the core writes its configuration again afterwards.
+In ``test_mode`` each reset pin bypasses its synchronizer through a kit
+``AO22`` cell. The four synchronizer flops are the only flops outside the
+scan chains.
 
-Test
-----
+Supplies and IR drop
+--------------------
 
-In ``shift`` mode (``test_mode`` and ``scan_en`` high) both clocks run at
-10 ns. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chains of the ``clk``
-domain, and ``scan_in[8]`` and ``scan_out[8]`` the chain of the ``cfg_clk``
-domain. The chains invert along their length, because the ASAP7 scan flop has
-only an inverting output, and the chain order and parities are written by the
-flow. In ``test_mode`` the reset pins bypass their synchronizers.
+The block's supply pins are its M9 straps, vertical, 1.6 um wide, on a
+21.6 um pitch and 1.0 um apart within a pair. The grid places the first
+strap's centre 6.0 um from the core's west edge, which puts the first ``VSS``
+strap at x = 8.160 um and the first ``VDD`` strap at x = 10.760 um. The table
+is printed by ``checks/pin_table.py`` from the routed DEF of run
+signoff-full-4 (commit 129a8c1). Extent is the straps' span in y.
+
+======= ===== ========= ====== ========== ================= ========== ================
+net     layer direction straps width (um) centres (um)      pitch (um) extent (um)
+======= ===== ========= ====== ========== ================= ========== ================
+``VDD`` M9    vertical  10     1.600      10.760 to 205.160 21.600     2.151 to 140.949
+``VSS`` M9    vertical  11     1.600      8.160 to 224.160  21.600     2.151 to 140.949
+======= ===== ========= ====== ========== ================= ========== ================
+
+Under them the block has M8 straps of its own, which are not pins. They are
+horizontal and 1.6 um wide, seven ``VSS`` straps at y = 8.160 + 21.6k um and
+seven ``VDD`` straps at y = 10.760 + 21.6k um (k = 0 to 6), reaching from
+about x = 5.9 to 224.2 um (run signoff-full-4). The top connects to every M9
+strap, from above through V9 or with M9 of its own laid over the strap.
+
+The Cuckoo-REG specification gives the block 2% of the supply on each rail,
+which is 14 mV at 0.70 V.
+
+====== ============ ===================== ====================================================
+rail   limit        static drop           worst point
+====== ============ ===================== ====================================================
+VDD    2% (14 mV)   1.40% (9.80 mV)       ``u_measure.u_framing.input_refl[20]``,
+                                          (51.38, 87.21) um
+VSS    2% (14 mV)   1.34% (9.38 mV)       the same cell, (51.38, 86.94) um
+====== ============ ===================== ====================================================
+
+The drops are from run signoff-full-4 (commit 129a8c1). The analysis was
+static, with the supply held ideal over each M9 pin shape along its whole
+length (10 shapes for ``VDD``, 11 for ``VSS``). Its current came from the
+workload power at TT in Power (60.2 mW), in which each SRAM counts with the
+power of its Liberty view plus the 3.5 mW that the sign-off configuration
+states for it in its power section.
+
+The block's share therefore starts at its M9 straps. The drop from the chip's
+supply to the straps and along each strap belongs to the top, which has the
+chip's budget less 2% on each rail. The top should plan with the 2% and not
+with the measured drop, because every rebuild of the block is held to the
+limit and not to the last figure. The block's figure holds only while the
+top feeds every strap.
+
+Layers and routing over the block
+---------------------------------
+
+The block owns M1 to M7 over its whole outline. Signals route on M2 to M7 and
+the clock tree on M5 to M7, the cells' pins and the rails lie on M1 and M2,
+and supply straps run on M5, M6 and M7. The top routes nothing on M1 to M7
+over the block. On M8 and M9 the block has only its own supply straps, and
+the rest of both layers belongs to the top, which keeps the kit's wide-metal
+spacing to the straps. Between neighbouring strap pairs 17.4 um of each
+21.6 um pitch are free. Run signoff-full-4 found no signal wire above M7 and
+no supply wire above M9.
+
+The block sets no routing blockage. Its layout holds six placement blockages
+around the SRAMs, which do not concern the top. The abstract LEF obstructs
+M1 to M7 over the whole outline, M8 only where the block's own straps lie,
+and nothing on M9 beside the supply pins, and ``make check-views`` fails on
+an abstract that obstructs M9.
+
+Power
+-----
+
+======================================= ===========
+part                                    power (mW)
+======================================= ===========
+clock network                           4.7
+registers                               12.2
+combinational cells                     6.0
+SRAMs, from their Liberty view          16.3
+SRAMs, stated at 3.5 mW each            21.0
+total                                   60.2
+======================================= ===========
+
+The figures are from run signoff-full-4 (commit 129a8c1) at TT in ``func``.
+The activity comes from the testbench run ``+test=workload +seed=1`` (a swath
+of 14 back-to-back lines with a drifting fit), simulated on the routed
+netlist without cell delays, so glitch power is left out. The run lasts
+5,824 cycles (6.21 us) with ``clk`` at 1.066 ns and ``cfg_clk`` at 5 ns, and
+every one of the 236,064 pins was annotated. The power is an average over the
+whole run, of which the 14 input lines fill 3,584 cycles, and not the power
+of a sustained stream. Leakage is 0.86 mW of the total.
+
+Test mode and scan chains
+-------------------------
+
+In ``shift`` (``test_mode`` and ``scan_en`` high) both clocks run at 10 ns and
+every port has a budget of 2.0 ns. The scan flops are stitched by location
+into nine chains. Chains 0 to 7 hold the ``clk`` flops in bands from south to
+north, each running west to east, and chain 8 holds the ``cfg_clk`` flops, so
+no chain crosses clocks.
+
+====== ============= ======== ==================================== ==========
+chains clock         length   ports                                polarity
+====== ============= ======== ==================================== ==========
+0 to 6 ``clk``       1,455    ``scan_in[n]``, ``scan_out[n]``      inverted
+7      ``clk``       1,448    ``scan_in[7]``, ``scan_out[7]``      true
+8      ``cfg_clk``   77       ``scan_in[8]``, ``scan_out[8]``      inverted
+====== ============= ======== ==================================== ==========
+
+Lengths and polarities are from the chain file of run signoff-full-4's
+layout. The ASAP7 scan flop has only an inverting output, so a chain with an
+odd number of stages shows the complement of the bits shifted in. Each
+chain's end reaches ``scan_out`` through an ``AND2x2`` with ``scan_en``, so
+``scan_out`` is 0 while ``scan_en`` is low, in ``func`` and after reset. The
+clock gates take ``scan_en`` as their test enable. The chain file of the views
+lists every chain's flops in order from ``scan_in`` to ``scan_out``.
+
+``shift`` met setup at SS with +7,282.4 ps (run signoff-full-4), and
+``make check-own`` shifted a stream through all nine chains of the same
+layout without an error. No test patterns come with the block, and fault
+coverage has not been measured.
 
 SRAM estimates
 --------------
 
-The SRAMs have only a typical Liberty view, with a 218 ps read and 50 ps setup
-and hold. Every timing figure that involves an SRAM pin is therefore an
-estimate, and sign-off derates the SRAM instances by 10%.
+The SRAM has only a typical Liberty view (0.70 V, 25 C), with a 218 ps read
+and 50 ps of setup and hold, and no layout. These figures rest on it and are
+estimates:
+
+* every timing path to or from an SRAM pin at SS and FF, where the typical
+  view is read at each corner. The constraints derate the SRAM instances by
+  10% either way, twice the cells' derate.
+* the insertion delay to the six SRAM clock pins and the skew that includes
+  them, in Clocks and latency.
+* the SRAMs' share of the power (37.3 of 60.2 mW in run signoff-full-4),
+  which is the view's own power at the workload plus the stated 3.5 mW for
+  each SRAM, and the IR drop that was fed with it.
+* the GDS, its design-rule run and its trace of metal to pins, where each
+  SRAM is an empty cell taken as its LEF pins.

@@ -17,7 +17,18 @@ place-2             77e9a6a   placed           -30.2      -156.8    n/a       n/
 signoff-full-2      77e9a6a   routed, signoff  +41.8      0         +9.0      0         0      9,226 cells  ``signoff-full-2.rst``
 power-ir-1          1cf9460   routed, IR       n/a        n/a       n/a       0         n/a    n/a          ``signoff-full-2.rst``
 signoff-full-3      1cf9460   signed off       +42.3      0         +8.9      0         0      9,239 cells  ``signoff-full-3.rst``
+clock-1             14a0d4a   routed           +36.8      0         +9.2      0         n/a    n/a          ``clock-latency.rst``
+clock-2             14a0d4a   routed           +35.2      0         +8.9      0         n/a    n/a          ``clock-latency.rst``
+clock-3             14a0d4a   routed           +36.6      0         +8.4      0         n/a    n/a          ``clock-latency.rst``
+clock-4             14a0d4a   routed           +36.7      0         +3.8      0         n/a    n/a          ``clock-latency.rst``
+clock-5             71660b1   routed, trial    +39.5      0         +7.0      0         0      9,267 cells  ``clock-latency.rst``
+                              sign-off
+signoff-full-4      129a8c1   signed off       +39.5      0         +7.0      0         0      9,267 cells  ``signoff-full-4.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
-placed and signed-off runs (the six SRAMs add 8,427 um2).
+placed and signed-off runs (the six SRAMs add 8,427 um2). The clock runs
+are the attempts on the clock-latency margin, each from the placed database
+of signoff-full-3's netlist with the flow of commit 14a0d4a changed in one
+respect. Their slack is the router's own figure on its extraction, except
+for clock-5, which had a trial sign-off of every layout and timing check.

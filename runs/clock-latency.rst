@@ -85,23 +85,23 @@ buffer and a longer wire ahead of the pin.
 Each attempt below was run from the placed database of the same netlist,
 through routing, and measured by ``make check-clocks`` (figures at SS, in ps).
 
-============================================= ======= ======= ====== ============== ================================
-attempt                                       worst   mean    skew   pixel ports    result
-============================================= ======= ======= ====== ============== ================================
-layout of signoff-full-3                      342.1   306.0   25.7   278.5-328.9    7.9 ps to the cap
-1. tree built to 8 ps of skew, not 20         342.1   306.0   25.7   278.5-328.9    no change, the builder's own
-                                                                                    estimate was already 7.2 ps
-2. tree repaired on global-route wires        347.8   312.0   29.2   284.8-339.4    worse, the estimates move the
-                                                                                    tree the wrong way
-3. SRAM clock buffers sized and fed by their  340.4   304.8   21.7   279.5-329.4    SRAM pins 327-336, a feed one
-   arrival at the slow corner                                                       level up slowed its subtree
-4. tree balanced on estimates from the        378.5   329.5   40.7   294.7-362.8    worse, the chain was sized on
-   extraction rules                                                                 estimates 20 ps low
-5. routed tree repaired on extracted wires,   338.1   307.8   19.5   280.5-331.2    kept, 11.9 ps to the cap
-   hold mended after it
-3 and 5 together                              340.4   304.8   21.7   279.5-329.4    the routed rounds were undone,
-                                                                                    hold fell to -1.8 ps
-============================================= ======= ======= ====== ============== ================================
+======================================== ======= ======= ====== ============== ================================
+attempt (run)                            worst   mean    skew   pixel ports    result
+======================================== ======= ======= ====== ============== ================================
+layout of signoff-full-3                 342.1   306.0   25.7   278.5-328.9    7.9 ps to the cap
+1. tree built to 8 ps of skew, not 20    342.1   306.0   25.7   278.5-328.9    no change, the builder's own
+   (clock-1)                                                                   estimate was already 7.2 ps
+2. tree repaired on global-route wires   347.8   312.0   29.2   284.8-339.4    worse, the estimates move the
+   (clock-2)                                                                   tree the wrong way
+3. SRAM clock buffers sized and fed by   340.4   304.8   21.7   279.5-329.4    SRAM pins 327-336, a feed one
+   their arrival at SS (clock-3)                                               level up slowed its subtree
+4. tree balanced on estimates from the   378.5   329.5   40.7   294.7-362.8    worse, the chain was sized on
+   extraction rules (clock-4)                                                  estimates 20 ps low
+5. routed tree repaired on extracted     338.1   307.8   19.5   280.5-331.2    kept, 11.9 ps to the cap
+   wires, hold mended after it (clock-5)
+3 and 5 together                         340.4   304.8   21.7   279.5-329.4    the routed rounds were undone,
+                                                                               hold fell to -1.8 ps
+======================================== ======= ======= ====== ============== ================================
 
 Attempt 5 is the flow now. After detailed routing, the stage
 ``flow/clock_balance.tcl`` evens the routed tree out on extracted wires in
@@ -121,3 +121,8 @@ the average register at about 331.5 ps. A margin of 15 ps at that mean would
 need every register and SRAM clock pin within 3.5 ps of the average late
 arrival. The best layout keeps 11.9 ps (attempt 5).
 
+
+The layout of run signoff-full-4 (commit 129a8c1) is that of the trial, with
+an equal DEF, and ``make check-own`` on it gave the same figures. At TT the
+worst insertion delay is 250.7 ps with a mean of 225.7 ps, and at FF 200.6 ps
+with a mean of 178.7 ps.

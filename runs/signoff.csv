@@ -2,16 +2,16 @@ name,figure,value
 cuckoo_reg,bench_cycles,5824
 cuckoo_reg,bench_latency_cycles,312
 cuckoo_reg,bench_pixels_per_cycle,8
-cuckoo_reg,cell_area_um2,9238.91
+cuckoo_reg,cell_area_um2,9266.68
 cuckoo_reg,core_area_um2,30815.8
 cuckoo_reg,die_area_um2,32393.3
 cuckoo_reg,excepted_endpoints,734
 cuckoo_reg,exceptions,16
-cuckoo_reg,hold_slack_ns,0.008891
+cuckoo_reg,hold_slack_ns,0.007002
 cuckoo_reg,max_delays_ns,11.0667
 cuckoo_reg,period_ns,1.06667
-cuckoo_reg,power_mw,60.2891
-cuckoo_reg,setup_slack_ns,0.04227
+cuckoo_reg,power_mw,60.1746
+cuckoo_reg,setup_slack_ns,0.039498
 cuckoo_reg,synth_cells,47350
 cuckoo_reg,timed_endpoints,49255
-cuckoo_reg,wire_length_um,456477
+cuckoo_reg,wire_length_um,457024
