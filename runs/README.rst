@@ -24,6 +24,9 @@ clock-4             14a0d4a   routed           +36.7      0         +3.8      0 
 clock-5             71660b1   routed, trial    +39.5      0         +7.0      0         0      9,267 cells  ``clock-latency.rst``
                               sign-off
 signoff-full-4      129a8c1   signed off       +39.5      0         +7.0      0         0      9,267 cells  ``signoff-full-4.rst``
+release-check       878f81b   release bars     +39.5      0         +7.0      0         0      9,267 cells  ``release-1.0.rst``
+release-1.0         2fa969a   clean clone,     +39.5      0         +7.0      0         0      9,267 cells  ``release-1.0.rst``
+                              signed off
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
