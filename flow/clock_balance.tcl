@@ -10,8 +10,7 @@ source flow/rc.tcl
 # judged by skew and must keep hold met, and hold is then mended where it fell.
 set route_args [list -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer [lindex [split $routing_layers -] 1]]
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_clock_tree -max_skew $clock_routed_skew -rounds 3 -judge_by skew -route_args $route_args -extract_args $extract_args
-repair_routed_timing -hold_margin $routed_hold_margin -route_args $route_args -extract_args $extract_args
+source $step_dir/routed_clock_balance.tcl
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max > $layout_dir/clock_balance.rpt

@@ -116,7 +116,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
-repair_clock_tree
+source $step_dir/clock_tree_repair.tcl
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -7,7 +7,8 @@ source flow/rc.tcl
 
 # the routed tree moved the shift paths' clocks too
 set route_args [list -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer [lindex [split $routing_layers -] 1]]
-repair_routed_timing -hold_margin $routed_hold_margin -route_args $route_args -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+source $step_dir/routed_hold.tcl
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max > $layout_dir/route_shift_hold.rpt

@@ -1,4 +1,6 @@
 source flow/settings.tcl
+# steps that use the router's own commands
+set step_dir $::env(FLOW_STEP_DIR)
 file mkdir $layout_dir
 
 read_lef $tech_lef
