@@ -55,9 +55,13 @@ def corner_table(corner, rows):
                   highest["late"] <= PORT_WINDOW[1]]
         names = ["insertion delay", "skew", "earliest pixel port register", "latest pixel port register"]
         missed = [name for name, good in zip(names, checks) if not good]
-    print(f"corner {corner}")
+    # the limits hold at SS, so the other corners are printed for information
+    if corner == "SS":
+        print(f"corner {corner}")
+    else:
+        print(f"corner {corner}, for information (no limit applies)")
     for name, value, limit in figures:
-        limit_text = f"  ({limit} at SS)" if limit else ""
+        limit_text = f"  ({limit} at SS)" if limit and corner == "SS" else ""
         print(f"  {name:<46} {value}{limit_text}")
     return missed
 
