@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``cuckoo_reg`` is commit 2fa969a, marked by the annotated
-tag ``v1.0``. Its layout is that of run signoff-full-4.
+Release 1.0 of ``cuckoo_reg`` is commit 2fa969a, as the README's release
+table gives it. Its layout is that of run signoff-full-4.
 
 Release bars
 ------------
