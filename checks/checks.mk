@@ -15,6 +15,8 @@ CHECK_THREADS = 4
 CHECK_STA = sta -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) BUILD_DIR=$(CHECK_BUILD)
 FOURSTATE_NETLISTS = $(CHECK_BUILD)/synth/cuckoo_reg.v $(CHECK_LAYOUT)/final.v
+# the RTL of the four-state run; an ECO's checks name the patched copy's design file
+FOURSTATE_DESIGN = design.json
 
 # cell functions for the netlist simulations; they are the same at every corner
 CELL_LIBERTY_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
@@ -24,21 +26,30 @@ CELL_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(CELL_LIBERTY_DIR)/asap7sc7p5t
 
 OWN_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks check-lanes check-cases check-solver \
     check-pins check-views
+# the checks of a layout, which an ECO's layout gets too, with the floorplan and scan check of its final DEF
+LAYOUT_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks check-pins check-views check-floorplan
 
-.PHONY: check-own check-own-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: check-own check-own-bad check-layout check-floorplan $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 # every check runs, and the target fails at the end if any of them did
 check-own:
 	@failed=""; for target in $(OWN_CHECKS); do $(CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
 
+check-layout:
+	@failed=""; for target in $(LAYOUT_CHECKS); do $(CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
+
+check-floorplan:
+	python3 checks/floorplan_check.py $(CHECK_LAYOUT)/final.def --chains $(CHECK_LAYOUT)/scan_chains.txt
+
 check-scan:
 	python3 checks/scan_shift.py --simulator "$(FOURSTATE_SIM)" --netlist $(CHECK_LAYOUT)/final.v \
 	    --chains $(CHECK_LAYOUT)/scan_chains.txt --work $(CHECK_WORK)/scan_shift --liberty $(CELL_LIBERTY)
 
 check-fourstate:
-	python3 checks/four_state.py --simulator "$(FOURSTATE_SIM)" $(addprefix --netlist ,$(FOURSTATE_NETLISTS)) \
-	    --work $(CHECK_WORK)/four_state --liberty $(CELL_LIBERTY)
+	python3 checks/four_state.py --simulator "$(FOURSTATE_SIM)" --design $(FOURSTATE_DESIGN) \
+	    $(addprefix --netlist ,$(FOURSTATE_NETLISTS)) --work $(CHECK_WORK)/four_state --liberty $(CELL_LIBERTY)
 
 check-slvt:
 	python3 checks/slvt_share.py $(CHECK_BUILD)/synth/cuckoo_reg.v $(CHECK_LAYOUT)/final.def

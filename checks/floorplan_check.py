@@ -10,7 +10,7 @@ import tomllib
 
 SETTINGS_NAMES = [
     "target_utilization", "aspect_ratio", "sram_master", "sram_pairs", "pin_groups",
-    "routing_layers", "core_chain_count", "chain_clocks", "cell_lefs", "tap_cell", "scan_chain_file",
+    "routing_layers", "core_chain_count", "chain_clocks", "cell_lefs", "tap_cell", "scan_chain_file", "filler_cells",
 ]
 
 
@@ -154,11 +154,11 @@ def main():
         failures.append(f"aspect {aspect:.3f}, target {target_aspect}")
     if core_width < core_height:
         failures.append("the long side does not run west to east")
-    # starting utilization: the scan netlist and the SRAMs, without taps and the placer's repair cells
-    tap = settings["tap_cell"]
+    # starting utilization: the scan netlist and the SRAMs, without taps, fill and the placer's repair cells
+    left_out = {settings["tap_cell"], *tcl_list(settings["filler_cells"])}
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                for name, c in components.items()
-               if c["master"] != tap and not name.startswith(REPAIR_PREFIXES))
+               if c["master"] not in left_out and not name.startswith(REPAIR_PREFIXES))
     utilization = used / (core_width * core_height)
     target_utilization = float(settings["target_utilization"])
     if abs(utilization - target_utilization) > 0.01:
