@@ -124,9 +124,18 @@ address register           access reset          content
 0x1C    ``LINE_COUNT``     RO     0              accepted lines, wrapping
 0x20    ``ERROR_COUNT``    RO     0              flagged lines, wrapping
 0x24    ``DROP_COUNT``     RO     0              dropped fit records, wrapping
-0x28    ``FIT_OFFSET``     RO     0              offset of the last record written to the queue or dropped
-0x2C    ``FIT_SHEAR``      RO     0              shear of the last record written to the queue or dropped
+0x28    ``FIT_OFFSET``     RO     0              offset of the last record written to the queue or
+                                                 dropped; a read also captures that record's shear and
+                                                 line word
+0x2C    ``FIT_SHEAR``      RO     0              shear captured by the last ``FIT_OFFSET`` read
+0x30    ``FIT_LINE``       RO     0              line word captured by the last ``FIT_OFFSET`` read:
+                                                 [15:0] line number, [23:16] mask, [31:24] flags
+                                                 (record bits 64 to 95)
 ======= ================== ====== ============== ======================================================
+
+These are the registers of release 1.1. In release 1.0, ``FIT_SHEAR`` gave the
+shear of the last record written or dropped, like ``FIT_OFFSET``, and 0x30 read
+0.
 
 ``STATUS`` bits:
 
@@ -146,8 +155,37 @@ bit flag
 A write of 1 to a ``STATUS`` bit clears it. When a flag sets in the cycle of
 such a write, the flag stays set. A line's flags are set in ``STATUS`` by the
 time its record enters the queue. ``LINE_COUNT`` increments in the cycle after
-a line is accepted, ``ERROR_COUNT`` when a flagged line ends, and the fit
-registers and ``DROP_COUNT`` when the record is written or dropped.
+a line is accepted, ``ERROR_COUNT`` when a flagged line ends, and the offset
+behind ``FIT_OFFSET`` and ``DROP_COUNT`` when the record is written or dropped.
+
+Reading a fit record
+--------------------
+
+A record is read as ``FIT_OFFSET``, then ``FIT_SHEAR`` and ``FIT_LINE`` in
+either order. The ``FIT_OFFSET`` read returns the offset of the last record
+written to the queue or dropped, and in the same ``clk`` cycle captures that
+record's shear and bits 64 to 95. The later reads return the captured values,
+so the three words always come from one record, however many records arrive
+between the accesses. The line number tells which line the record belongs
+to. The captured values change only at the next ``FIT_OFFSET`` read.
+
+The access of a request is carried out in one ``clk`` cycle, the access
+cycle. When no other access is in progress and ``rst_n`` is high, the access
+cycle begins at the second rising ``clk`` edge after the ``cfg_clk`` edge that
+samples ``cfg_req`` high, and its register updates, the capture among them,
+take effect at the third. A read returns the values that the registers hold
+during the access cycle. A record is written or dropped at a rising ``clk``
+edge, and the fit registers show it from that edge on. A record written or
+dropped at the edge that ends the access cycle therefore belongs to the next
+``FIT_OFFSET`` read.
+
+``rst_n`` clears the offset, the captured shear and the captured line word.
+``cfg_rst_n`` does not change them. Line 0 always carries the means-only flag
+(bit 29 of ``FIT_LINE``), so a ``FIT_LINE`` of 0 means that nothing was
+captured since ``rst_n``: either no ``FIT_OFFSET`` read came after the reset,
+or the reset fell between the ``FIT_OFFSET`` read and this one. Software then
+repeats the reads from ``FIT_OFFSET``. A record whose line number has wrapped
+to 0 with an empty mask and no flags reads as 0 too.
 
 Where requests meet
 -------------------
@@ -171,4 +209,14 @@ a line start in the first cycle in which the   accepted
 ``clk`` domain is out of reset (the third
 cycle after ``rst_n`` is first sampled high)
 two counters incremented in one cycle          each counts its own event; the order is free
+a record written or dropped at the edge that   the read returns the record before it and
+ends a ``FIT_OFFSET`` read's access cycle      captures that record's shear and line word; the
+                                               new record belongs to the next ``FIT_OFFSET`` read
+a ``FIT_SHEAR`` or ``FIT_LINE`` read after     0
+``rst_n`` with no ``FIT_OFFSET`` read since
+``rst_n`` between a ``FIT_OFFSET`` read and    the later reads return 0, and ``FIT_LINE`` of 0
+the ``FIT_SHEAR`` or ``FIT_LINE`` read         tells software to read from ``FIT_OFFSET`` again
+``cfg_rst_n`` during a ``FIT_OFFSET`` read     the capture is made if and only if the access was
+                                               carried out; later reads return the shear and
+                                               line word of that capture or of the one before
 ============================================== ================================================
