@@ -177,4 +177,5 @@ signoff: gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
 	$(MAKE) check-own
 
+include eco/eco1.mk
 include checks/checks.mk
