@@ -64,9 +64,12 @@ check-clocks:
 check-lanes:
 	python3 checks/lane_counts.py --simulator "$(BENCH_SIM)" --work $(CHECK_WORK)/lane_counts
 
-# the committed expected outputs, all lane counts, against a fresh run of their generator
+# the committed expected outputs, all lane counts, against a fresh run of their generator, and those of ECO 1
+# against its patched generator in the patched copy
+ECO_GENERATOR = $(CHECK_BUILD)/eco1/src/tests/cases/generate.py
 check-cases:
-	python3 checks/regenerate_cases.py --work $(CHECK_BUILD)/tests/cases
+	python3 checks/regenerate_cases.py --work $(CHECK_BUILD)/tests/cases --skip eco1
+	python3 checks/regenerate_cases.py --cases tests/cases/eco1 --generator $(ECO_GENERATOR) --work $(CHECK_BUILD)/tests/cases_eco1
 
 # every solver product saturated in turn from the solver's inputs, against the model's arithmetic
 check-solver:
@@ -143,7 +146,7 @@ check-lanes-bad:
 
 check-cases-bad:
 	python3 tests/cases/make_bad_model.py $(CHECK_WORK)/bad
-	python3 checks/regenerate_cases.py --work $(CHECK_WORK)/bad/cases --model $(CHECK_WORK)/bad/bad_cuckoo_reg_model.py \
+	python3 checks/regenerate_cases.py --work $(CHECK_WORK)/bad/cases --skip eco1 --model $(CHECK_WORK)/bad/bad_cuckoo_reg_model.py \
 	    > $(CHECK_WORK)/bad/regenerate_cases.txt; test $$? -eq 1
 	test "$$(grep -c '^  differs ' $(CHECK_WORK)/bad/regenerate_cases.txt)" -eq 6
 	test "$$(grep -c -E '^  differs (lanes_(7|11)/)?fit_queue/(fit|cmd).hex at line' $(CHECK_WORK)/bad/regenerate_cases.txt)" -eq 6
