@@ -169,13 +169,20 @@ function:
 
 # every landing: the RTL checks, the expected outputs against a fresh run of their generator, the flow through
 # global placement with its own checks, the equivalence of its netlist with the RTL, the early sign-off of the
-# placed design, and the expected failures of the floorplan check and the regeneration check
-ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad
+# placed design, the expected failures of the floorplan check and the regeneration check, and the RTL checks of
+# ECO 1's patched copy
+ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad eco-function
 
-# outside CI: the whole flow to GDS, the full sign-off and the project's own checks
+# outside CI: the whole flow to GDS, the full sign-off and the project's own checks, first of release 1.0 and
+# then of ECO 1 on its routed database
 signoff: gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
 	$(MAKE) check-own
+	$(MAKE) eco-signoff
+	$(MAKE) eco-check-own
+
+# the expected outputs of the patched copy are regenerated with the copy's own generator
+check-own check-cases check-cases-bad: eco-sources
 
 include eco/eco1.mk
 include checks/checks.mk

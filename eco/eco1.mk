@@ -33,8 +33,11 @@ $(ECO_DIR)/design.json: $(call stamp,eco_sources)
 	python3 eco/design_file.py $(ECO_SOURCES)/design.json $(ECO_SOURCES) > $@.new
 	mv $@.new $@
 
-# the copy's RTL, synthesized with the script and settings of release 1.0
-$(ECO_NETLIST): $(ECO_DIR)/design.json $(call stamp,synthesis)
+# the copy's RTL, synthesized with the script and settings of release 1.0; a change of the bench or model
+# alone leaves the netlist as it is
+STAMP_FILES_eco_rtl = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))
+$(call stamp,eco_rtl): $(ECO_DIR)/design.json
+$(ECO_NETLIST): $(call stamp,eco_rtl) $(call stamp,synthesis)
 	@rm -rf $(ECO_DIR)/synth
 	@mkdir -p $(ECO_DIR)/synth/rtl
 	cp $$(python3 eco/design_file.py --rtl $(ECO_SOURCES)/design.json $(ECO_SOURCES)) $(ECO_DIR)/synth/rtl/
@@ -94,3 +97,10 @@ doc/images/eco1.png: $(ECO_LAYOUT)/final.odb eco/eco1_picture.tcl
 	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_SMALL=$@ $(DRAW) eco/eco1_picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(ECO_DIR)/picture.log; exit 1)
 	@test -s $@ || (tail -20 $(ECO_DIR)/picture.log; exit 1)
+
+# the committed abstract and timing models of release 1.1, refreshed from the views of the ECO's layout
+ECO_VIEWS_COMMITTED = views/1.1
+.PHONY: eco-views-commit
+eco-views-commit: eco-views
+	@mkdir -p $(ECO_VIEWS_COMMITTED)
+	cp $(ECO_DIR)/views/$(DESIGN).lef $(foreach corner,SS TT FF,$(ECO_DIR)/views/$(DESIGN)_$(corner).lib) $(ECO_VIEWS_COMMITTED)/

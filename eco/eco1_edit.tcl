@@ -25,6 +25,19 @@ source $build_dir/eco1/cones.tcl
 array set scan_master $scan_flop_map
 set touched_nets [dict create]
 
+# the database keeps the brackets of a register's name escaped, as reading the netlist left them
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc find_inst {name} {
+    global block
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    return $inst
+}
+
 proc eco_net {reference} {
     global block touched_nets
     lassign $reference kind name pin
@@ -37,7 +50,7 @@ proc eco_net {reference} {
             return $net
         }
         pin {
-            set inst [$block findInst $name]
+            set inst [find_inst $name]
             if {$inst eq "NULL"} {
                 error "eco: no cell $name in the start layout"
             }
@@ -69,7 +82,7 @@ foreach entry $eco_registers {
     if {![info exists scan_master($master)]} {
         error "eco: register $name has no scan twin for $master"
     }
-    set inst [odb::dbInst_create $block [$db findMaster $scan_master($master)] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $scan_master($master)] [db_name $name]]
     lappend new_insts $inst
     lappend new_flops $inst
 }
@@ -83,7 +96,7 @@ foreach entry $eco_cells {
 }
 foreach entry $eco_pins {
     lassign $entry name pin reference
-    [[$block findInst $name] findITerm $pin] connect [eco_net $reference]
+    [[find_inst $name] findITerm $pin] connect [eco_net $reference]
 }
 
 # the changed registers take their new inputs, and the gates that fed only the old ones are removed
@@ -91,7 +104,7 @@ set removed {}
 set dead_nets {}
 foreach entry $eco_rewires {
     lassign $entry name pin reference
-    set iterm [[$block findInst $name] findITerm $pin]
+    set iterm [[find_inst $name] findITerm $pin]
     lappend dead_nets [[$iterm getNet] getName]
     $iterm disconnect
     $iterm connect [eco_net $reference]
@@ -317,8 +330,8 @@ foreach half $halves {
         if {[dict get $chain clock] ne "clk" || [dict get $chain number] in $used} continue
         set members [dict get $chain members]
         for {set position_index 1} {$position_index < [llength $members]} {incr position_index} {
-            set previous [$block findInst [lindex $members [expr {$position_index - 1}]]]
-            set next [$block findInst [lindex $members $position_index]]
+            set previous [find_inst [lindex $members [expr {$position_index - 1}]]]
+            set next [find_inst [lindex $members $position_index]]
             lassign [place_of $previous] previous_x previous_y
             lassign [place_of $next] next_x next_y
             set distance [expr {abs(($previous_x + $next_x) / 2 - $x) + abs(($previous_y + $next_y) / 2 - $y)}]
@@ -332,8 +345,8 @@ foreach half $halves {
     lappend used $number
     set chain [lindex $chains $number]
     set members [dict get $chain members]
-    set previous [$block findInst [lindex $members [expr {$position_index - 1}]]]
-    set next [$block findInst [lindex $members $position_index]]
+    set previous [find_inst [lindex $members [expr {$position_index - 1}]]]
+    set next [find_inst [lindex $members $position_index]]
 
     # nearest neighbour order from the flop before the link
     set order {}
