@@ -180,3 +180,82 @@ Second reading
      - Both resets are asserted and released through the two-stage
        synchronizer; every register resets synchronously.
      - ``test=core_reset``, ``test=port_reset``; the crossing check
+
+ECO 1 review
+------------
+
+The ECO 1 section of the plan (fit registers read as one record, release 1.1)
+was reviewed in one round, by a reviewer who had no part in it, against the
+requirements and the released 1.0 project. The plan was corrected for each
+finding. Runs of the patched bench are named by their plusargs without the
+``+expected=tests/cases/eco1`` that each of them carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - 96 new clock pins on an existing leaf (about 44 fF) take a BUFx4 leaf
+       from 51 to 108 ps at SS, so the registers behind it reach 355 to
+       393 ps against the 350 ps cap, its slew at TT reaches 114 ps against
+       60 ps, and every existing sink on it moves by 10 to 26 ps at FF, where
+       1.0 keeps +7.0 ps of hold.
+     - serious
+     - The new flops get eight leaves of their own (BUFx4 as their
+       neighbours, 12 sinks each, gathered by nearest centre), fed from the
+       neighbours' parent nets, no parent taking more than half of them; no
+       sink joins an existing leaf, and routed repair covers every path in
+       both modes.
+     - ``make eco-check-own`` (clock check) and the full sign-off of
+       ``signoff/cuckoo_reg_eco1.toml``; before and after in
+       ``runs/eco1.rst``
+   * - E2
+     - A design file copied with the patch still names ``rtl/`` and the 1.0
+       bench, so bench, coverage and mutants of the ECO configuration pass on
+       1.0 and prove nothing about 1.1.
+     - serious
+     - make writes the copy's design file with the copy's sources, bench and
+       model (``eco/design_file.py``), every run reads the 1.1 expected
+       outputs, and sign-off runs from the project's root.
+     - the ``lock`` check of the ECO configuration, and its fault
+       ``eco_bench_on_1_0_outputs``, which points the copy's bench at the 1.0
+       expected outputs and must fail ``bench``
+   * - E3
+     - Every ``clk`` chain ends at the east end of its band, so 96 flops near
+       the register file all find the same chain end, and chain 7 grows from
+       1,448 to 1,544, 89 over the shortest against the balance of 5%.
+     - serious
+     - Each half of the new flops is inserted between the two neighbouring
+       flops of a ``clk`` chain that lie nearest to it, a chain each (chains
+       6 and 7, which grow to 1,503 and 1,496).
+     - the scan shift check and the floorplan and scan check on the ECO's
+       layout and chain file (``make eco-check-own``)
+   * - E4
+     - An ECO detailed route can stop on pins of nets that it never touched,
+       and it moves neighbouring wires and clock trunks, so a clean rebuild
+       could stop in the ECO route, the rerouted-net count would be wrong and
+       a moved trunk would shift insertion where only 11.9 ps remain.
+     - serious
+     - The ECO route removes the wires of the nets that a stopped route
+       names and routes again, at most three times; the rerouted nets are
+       bounded by a goal set from the first trial; the clock latency is
+       measured again after routing.
+     - the clean-checkout ``make signoff`` through the ECO, the goal
+       ``nets_rerouted``, and the clock check on the ECO's layout
+   * - E5
+     - A ``FIT_OFFSET`` read completes with line n's offset, ``rst_n`` then
+       clears the captures, and the ``FIT_SHEAR`` and ``FIT_LINE`` reads
+       that follow return 0.
+     - minor
+     - The interface specification says that a ``FIT_LINE`` of 0 means that
+       nothing was captured since ``rst_n`` and that software then reads from
+       ``FIT_OFFSET`` again.
+     - ``test=core_reset`` (``rst_n`` between the reads),
+       ``test=port_reset`` (``cfg_rst_n`` during a ``FIT_OFFSET`` read), and
+       the reads of ``FIT_SHEAR`` and ``FIT_LINE`` before any ``FIT_OFFSET``
+       read in nine runs
