@@ -27,6 +27,8 @@ signoff-full-4      129a8c1   signed off       +39.5      0         +7.0      0 
 release-check       878f81b   release bars     +39.5      0         +7.0      0         0      9,267 cells  ``release-1.0.rst``
 release-1.0         2fa969a   clean clone,     +39.5      0         +7.0      0         0      9,267 cells  ``release-1.0.rst``
                               signed off
+rebuild-steps       5717662   clean clone,     n/a        n/a       n/a       n/a       n/a    9,267 cells  ``rebuild-steps.rst``
+                              views
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
