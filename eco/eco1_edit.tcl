@@ -308,7 +308,9 @@ foreach group $clock_groups {
 legalize_new
 
 # scan: each half of the new registers goes into the clk chain whose link between two neighbouring
-# flops lies nearest to it, a chain each, so that the chain lengths stay within the balance
+# flops lies nearest to it, a chain each, so that the chain lengths stay within the balance. A half is
+# four whole clock groups and is stitched group after group, because a hop between two leaves on
+# different parent nets took the worst hold of the first trial (+5.8 ps at FF).
 set chains {}
 set chain_file [open $scan_chain_file]
 foreach line [split [read $chain_file] \n] {
@@ -321,9 +323,40 @@ foreach line [split [read $chain_file] \n] {
     }
 }
 close $chain_file
-set halves [split_groups $new_flops [expr {([llength $new_flops] + 1) / 2}]]
+
+proc nearest_order {insts start} {
+    set order {}
+    set left $insts
+    set here $start
+    while {[llength $left] > 0} {
+        lassign $here here_x here_y
+        set closest ""
+        foreach inst $left {
+            lassign [place_of $inst] inst_x inst_y
+            set distance [expr {abs($inst_x - $here_x) + abs($inst_y - $here_y)}]
+            if {$closest eq "" || $distance < $closest_distance} {
+                set closest $inst
+                set closest_distance $distance
+            }
+        }
+        lappend order $closest
+        set left [lsearch -all -inline -not -exact $left $closest]
+        set here [place_of $closest]
+    }
+    return $order
+}
+
+set group_centres [lmap group $clock_groups { centre_of $group }]
+set xs [lmap centre $group_centres { lindex $centre 0 }]
+set ys [lmap centre $group_centres { lindex $centre 1 }]
+set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+set by_axis [lsort -integer -indices [lmap centre $group_centres { lindex $centre $axis }]]
+set half_count [expr {([llength $clock_groups] + 1) / 2}]
+set halves [list [lmap index [lrange $by_axis 0 [expr {$half_count - 1}]] { lindex $clock_groups $index }] \
+    [lmap index [lrange $by_axis $half_count end] { lindex $clock_groups $index }]]
 set used {}
-foreach half $halves {
+foreach half_groups $halves {
+    set half [concat {*}$half_groups]
     lassign [centre_of $half] x y
     set best ""
     foreach chain $chains {
@@ -348,24 +381,23 @@ foreach half $halves {
     set previous [find_inst [lindex $members [expr {$position_index - 1}]]]
     set next [find_inst [lindex $members $position_index]]
 
-    # nearest neighbour order from the flop before the link
+    # the groups nearest first from the flop before the link, and each group's flops in nearest order
     set order {}
-    set left $half
-    set here $previous
-    while {[llength $left] > 0} {
-        lassign [place_of $here] here_x here_y
+    set here [place_of $previous]
+    set groups_left $half_groups
+    while {[llength $groups_left] > 0} {
         set closest ""
-        foreach flop $left {
-            lassign [place_of $flop] flop_x flop_y
-            set distance [expr {abs($flop_x - $here_x) + abs($flop_y - $here_y)}]
+        foreach group $groups_left {
+            lassign [centre_of $group] group_x group_y
+            set distance [expr {abs($group_x - [lindex $here 0]) + abs($group_y - [lindex $here 1])}]
             if {$closest eq "" || $distance < $closest_distance} {
-                set closest $flop
+                set closest $group
                 set closest_distance $distance
             }
         }
-        lappend order $closest
-        set left [lsearch -all -inline -not -exact $left $closest]
-        set here $closest
+        set groups_left [lsearch -all -inline -not -exact $groups_left $closest]
+        set order [concat $order [nearest_order $closest $here]]
+        set here [place_of [lindex $order end]]
     }
 
     set into [$next findITerm SI]
