@@ -392,8 +392,9 @@ def part_timing(options, check, liberty):
         return
     report = json.load(open(options.report))
     layout_def = os.path.join(options.layout, "final.def")
-    recorded = {os.path.basename(path): digest for path, digest in report.get("inputs", {}).items()}
-    if recorded.get("final.def") != hashlib.sha256(open(layout_def, "rb").read()).hexdigest():
+    # an ECO's report also holds the start layout's final.def, so the entry is found by its path
+    recorded = {os.path.normpath(path): digest for path, digest in report.get("inputs", {}).items()}
+    if recorded.get(os.path.normpath(layout_def)) != hashlib.sha256(open(layout_def, "rb").read()).hexdigest():
         check.fail(f"sign-off's report was not made on {layout_def}")
     for mode in MODES:
         for corner in CORNERS:
