@@ -2,16 +2,26 @@ Cuckoo-REG integration notes
 ============================
 
 ``cuckoo_reg`` is delivered to the chip as a flat hardened block in ASAP7. It
-holds six ``fakeram_256x128`` SRAMs and 58,582 placed standard cells (run
-signoff-full-4), runs the pixel path on ``clk`` at 937.5 MHz and the register
+holds six ``fakeram_256x128`` SRAMs and 58,859 placed standard cells (run
+eco1-signoff-2), runs the pixel path on ``clk`` at 937.5 MHz and the register
 port on ``cfg_clk`` at 200 MHz, and is fed on its own M9 supply straps. The
 ports, registers and handshakes are specified in the Cuckoo-REG interface
 specification, and the function, resets and floorplan in the Cuckoo-REG
 specification.
 
+These notes are those of release 1.1. Release 1.1 is ECO 1, made on the
+routed layout of release 1.0 (commit 2fa969a). A ``FIT_OFFSET`` read now
+captures the shear and the line word of the record that it returns.
+``FIT_SHEAR`` returns the captured shear, and the new register ``FIT_LINE``
+(0x30) returns the captured line word, as given in the Cuckoo-REG interface
+specification, section Reading a fit record. The ECO added 459 cells, removed
+182, moved none and rerouted 1,034 nets, and the ports, pins, pin order and
+outline of release 1.0 were kept (run eco1-signoff-2).
+
 Every figure names the run it comes from. The layout figures are from run
-signoff-full-4 on commit 129a8c1, the layout that passed the full sign-off
-and whose views are committed, and they change whenever the block is
+eco1-signoff-2, the full sign-off of the ECO's layout of commit b5b0360 under
+``signoff/cuckoo_reg_eco1.toml``, whose views are committed, or from the
+project's own checks on that layout. They change whenever the block is
 rebuilt.
 
 Outline
@@ -27,9 +37,10 @@ core     222.048      138.780       2.160, 2.160
 ======== ============ ============= ===========================
 
 The outline was fixed at RTL freeze (commit 77e9a6a) and is the same in run
-signoff-full-4, whose die area (32,393.3 um2) sign-off holds to its goal. The long side runs west to east. The sensor receiver belongs
-on the west side and the defect comparator on the east side, because the
-pixel streams pass between the three blocks without retiming. The register
+eco1-signoff-2, whose die area (32,393.3 um2) sign-off holds to its goal. The
+long side runs west to east. The sensor receiver belongs on the west side and
+the defect comparator on the east side, because the pixel streams pass
+between the three blocks without retiming. The register
 port, the fit record, the clocks, the resets and the test ports leave from
 the north edge. The fit record crosses the die to the swath controller. The
 south edge has no pins.
@@ -37,7 +48,11 @@ south edge has no pins.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed layout into ``build/views``.
+``make views`` writes the views of the routed 1.0 layout into
+``build/views``, and ``make eco-views`` those of the ECO's layout into
+``build/eco1/views``. The committed abstract and timing models of release
+1.1 are in ``views/1.1``, beside those of 1.0 in ``views/``. The two
+abstracts are identical.
 
 ============= ================================================================= ===========================
 view          content                                                           corners
@@ -60,49 +75,51 @@ scan chains   every chain from ``scan_in`` to ``scan_out`` in order, with its
 
 ``make check-views`` reads the written views back as the chip level reads
 them, and sign-off's ``rebuilt`` check compares the committed abstract and
-timing models in ``views/`` with those built from the layout that it judges.
-The checks that cover each view:
+timing models with those built from the layout that it judges (``views/1.1``
+in the ECO's sign-off configuration). The checks that cover each view of
+release 1.1:
 
-============= ============================================= ================================ ========================
+============= ============================================= ================================ =========================
 view          check                                         result                           run
-============= ============================================= ================================ ========================
-abstract LEF  placed as a macro in an empty trial top of    size equal to the die, 721 of    ``make check-own``,
-              the router                                    721 pins on their edge, M1 to    signoff-full-4
+============= ============================================= ================================ =========================
+abstract LEF  placed as a macro in an empty trial top of    size equal to the die, 721 of    ``make eco-check-own``,
+              the router                                    721 pins on their edge, M1 to    eco1-signoff-2
                                                             M7 obstructed whole, M8 by the
                                                             14 straps, M9 free
-abstract LEF  the committed copy against the one built      equal                            signoff-full-4
+abstract LEF  the committed copy against the one built      equal                            eco1-signoff-2
               from the layout (``rebuilt``)
-GDS           outline and pins against the abstract         723 of 723 pins equal, with      ``make check-own``,
-                                                            their labels                     signoff-full-4
-GDS           design rules, on 69 of the die's 345 windows  0 violations. 33,505 markers in  signoff-full-4
+GDS           outline and pins against the abstract         723 of 723 pins equal, with      ``make eco-check-own``,
+                                                            their labels                     eco1-signoff-2
+GDS           design rules, on 69 of the die's 345 windows  0 violations. 33,427 markers in  eco1-signoff-2
                                                             14 stock rules are not judged.
-GDS           metal and vias traced to the cells' pins      0 shorts, 0 of 64,507 nets open, signoff-full-4
+GDS           metal and vias traced to the cells' pins      0 shorts, 0 of 64,784 nets open, eco1-signoff-2
               (ASAP7 has no LVS deck)                       723 of 723 port labels on their
                                                             pins
-Liberty       each corner against flat timing of the        at most 0.99 ps apart (TT,       ``make check-own``,
-              netlist with its SPEF, at the pixel ports     clock to output, early)          signoff-full-4
+Liberty       each corner against flat timing of the        at most 0.99 ps apart (TT,       ``make eco-check-own``,
+              netlist with its SPEF, at the pixel ports     clock to output, early)          eco1-signoff-2
               and the fit record
-Liberty       the committed copies against those built      within 1%                        signoff-full-4
+Liberty       the committed copies against those built      within 1%                        eco1-signoff-2
               from the layout (``rebuilt``)
-netlist       equivalence with the synthesized netlist,     392 of 392 outputs and 11,714    signoff-full-4
-              ``scan_en`` and ``test_mode`` at 0            of 11,714 registers proved
-netlist       the twelve testbench runs on the synthesized  24 of 24 pass, from four start   signoff-full-4
+netlist       equivalence with the synthesized netlist,     392 of 392 outputs and 11,810    eco1-signoff-2
+              ``scan_en`` and ``test_mode`` at 0            of 11,810 registers proved
+netlist       the twelve testbench runs on the synthesized  24 of 24 pass, from four start   eco1-signoff-2
               and the routed netlist                        states each
-netlist, SPEF the hand-off files in fresh timer sessions,   within 0.62 ps of sign-off's     ``make check-own``,
-and SDC       worst setup and hold in each mode and corner  worst slack                      signoff-full-4
-SPEF          the sign-off's own extraction at SS, TT, FF   0 of 64,317 loaded nets without  signoff-full-4
+netlist, SPEF the hand-off files in fresh timer sessions,   within 0.14 ps of sign-off's     ``make eco-check-own``,
+and SDC       worst setup and hold in each mode and corner  worst slack                      eco1-signoff-2
+SPEF          the sign-off's own extraction at SS, TT, FF   0 of 64,594 loaded nets without  eco1-signoff-2
                                                             parasitics
-SDC           sign-off checks of both modes (constraints,   pass, 16 exceptions, each with   signoff-full-4
+SDC           sign-off checks of both modes (constraints,   pass, 16 exceptions, each with   eco1-signoff-2
               coverage, exceptions)                         its reason
-scan chains   shift through all nine chains at 10 ns        pass, 0 errors                   ``make check-own``,
-                                                                                             signoff-full-4
-============= ============================================= ================================ ========================
+scan chains   shift through all nine chains at 10 ns        pass, 0 errors                   ``make eco-check-own``,
+                                                                                             eco1-signoff-2
+============= ============================================= ================================ =========================
 
 The platform has one set of extraction rules, so sign-off times SS, TT and
-FF with one extraction (69.83 pF of wire, run signoff-full-4), and the SPEF
-files named for max RC, min RC and typical are copies of it. The read-back
-figures are recorded in the run record of the views' read-back in
-``runs/``.
+FF with one extraction (70.49 pF of wire, run eco1-signoff-2), and the SPEF
+files named for max RC, min RC and typical are copies of it. The read-back of
+the 1.0 views is recorded in the run record of the views' read-back in
+``runs/``, and that of the 1.1 views is the views check of
+``make eco-check-own`` on the layout of run eco1-signoff-2.
 
 Pins
 ----
@@ -116,13 +133,15 @@ of its neighbouring pins lie more than 20 um apart. Pins of different buses
 interleave within their spans.
 
 The table is generated by ``checks/pin_table.py`` from the routed DEF of run
-signoff-full-4 (commit 129a8c1), with
-``python3 checks/pin_table.py build/layout/final.def``. The same command prints
-the supply table in Supplies and IR drop, and ``--bits`` gives one row for
-each pin. The script fails on a DEF that lacks a port of the RTL top, holds
-a pin that is not one, or has a pin off the die edge, and ``make
-check-pins`` fails when a line of either table is missing from this
-document.
+eco1-signoff-2 (commit b5b0360), with
+``python3 checks/pin_table.py build/eco1/layout/final.def``. The ECO kept
+every pin, so the routed DEF of release 1.0 (``build/layout/final.def``)
+gives the same table. The same command prints the supply table in Supplies
+and IR drop, and ``--bits`` gives one row for each pin. The script fails on a
+DEF that lacks a port of the RTL top, holds a pin that is not one, or has a
+pin off the die edge, and ``make check-pins`` fails when a line of either
+table is missing from this document. It reads the 1.0 DEF, and
+``make eco-check-own`` runs the same check on the ECO's DEF.
 
 ===== ============================= === ===== ==== ================== ================
 edge  port                          dir layer pins position (um)      least pitch (um)
@@ -183,24 +202,24 @@ rows show where the same tree lands.
 ============ ============= ================ ==================== ===========
 corner       mean (ps)     worst (ps)       pixel ports (ps)     skew (ps)
 ============ ============= ================ ==================== ===========
-SS           307.8         338.1            280.5 to 331.2       19.5
-TT           225.7         250.7            203.6 to 244.2       19.0
-FF           178.7         200.6            159.7 to 194.3       19.9
+SS           308.1         340.3            280.5 to 331.2       21.8
+TT           226.0         250.7            203.6 to 244.2       19.0
+FF           178.9         200.6            159.7 to 194.3       19.9
 rule at SS   310           at most 350      270 to 350           within 80
 ============ ============= ================ ==================== ===========
 
-The figures are from ``make check-clocks`` on the layout of run signoff-full-4
-(commit 129a8c1). The mean is taken over the 11,635 registers on ``clk``,
+The figures are from ``make check-clocks`` on the layout of run eco1-signoff-2
+(commit b5b0360). The mean is taken over the 11,731 registers on ``clk``,
 midway between early and late arrival. The worst insertion delay covers those
 registers, the 23 clock gates and the six SRAM clock pins, and the skew
 covers the registers and SRAM clock pins. The pixel-port window covers the
 524 registers on pixel ports (262 inputs, 262 outputs), from the earliest
 early to the latest late arrival. The check read the layout's one extraction
 and the SRAM's typical view at every corner, with the ``clk`` pin driven by a
-``BUFx4_ASAP7_75t_L`` as the constraints model it. At SS the mean lies 2.2 ps
+``BUFx4_ASAP7_75t_L`` as the constraints model it. At SS the mean lies 1.9 ps
 below the shared 310 ps, and the top counts that difference together with
 the skew between the blocks' pins. The worst insertion delay is a late
-arrival, with the 5% late derates, and leaves 11.9 ps to the 350 ps cap.
+arrival, with the 5% late derates, and leaves 9.7 ps to the 350 ps cap.
 
 At the ``clk`` pin the top must:
 
@@ -216,8 +235,8 @@ At the ``clk`` pin the top must:
 
 Port budgets are the share of the period outside the block, counted from
 the mean register latency of the port's clock. The minimum delay outside the
-block is 0 ps for every port. The mean latency of ``cfg_clk`` is 59.9 ps at
-SS (run signoff-full-4).
+block is 0 ps for every port. The mean latency of ``cfg_clk`` is 60.1 ps at
+SS (run eco1-signoff-2).
 
 =============================== ============ ==========================
 ports                           budget (ps)  clock
@@ -252,9 +271,13 @@ Resets, and hold at power-up too. The ``clk`` domain is in reset at a rising
 edge when ``rst_n`` was low at the edge two cycles before. A register write
 whose ``cfg_ack`` rose before ``rst_n`` was released is undone by that reset,
 so software that resets the core writes its configuration again afterwards.
-In ``test_mode`` each reset pin bypasses its synchronizer through a kit
-``AO22`` cell. The four synchronizer flops are the only flops outside the
-scan chains.
+``rst_n`` also clears ``FIT_OFFSET`` and the shear and line word that the last
+``FIT_OFFSET`` read captured. Software reads a fit record as ``FIT_OFFSET``
+first and then ``FIT_SHEAR`` and ``FIT_LINE``, and a ``FIT_LINE`` of 0 tells
+it to start again from ``FIT_OFFSET``, as given in the Cuckoo-REG interface
+specification, section Reading a fit record. In ``test_mode`` each reset pin
+bypasses its synchronizer through a kit ``AO22`` cell. The four synchronizer
+flops are the only flops outside the scan chains.
 
 Supplies and IR drop
 --------------------
@@ -264,7 +287,7 @@ The block's supply pins are its M9 straps, vertical, 1.6 um wide, on a
 strap's centre 6.0 um from the core's west edge, which puts the first ``VSS``
 strap at x = 8.160 um and the first ``VDD`` strap at x = 10.760 um. The table
 is printed by ``checks/pin_table.py`` from the routed DEF of run
-signoff-full-4 (commit 129a8c1). Extent is the straps' span in y.
+eco1-signoff-2 (commit b5b0360). Extent is the straps' span in y.
 
 ======= ===== ========= ====== ========== ================= ========== ================
 net     layer direction straps width (um) centres (um)      pitch (um) extent (um)
@@ -276,7 +299,7 @@ net     layer direction straps width (um) centres (um)      pitch (um) extent (u
 Under them the block has M8 straps of its own, which are not pins. They are
 horizontal and 1.6 um wide, seven ``VSS`` straps at y = 8.160 + 21.6k um and
 seven ``VDD`` straps at y = 10.760 + 21.6k um (k = 0 to 6), reaching from
-about x = 5.9 to 224.2 um (run signoff-full-4). The top connects to every M9
+about x = 5.9 to 224.2 um (run eco1-signoff-2). The top connects to every M9
 strap, from above through V9 or with M9 of its own laid over the strap.
 
 The Cuckoo-REG specification gives the block 2% of the supply on each rail,
@@ -285,12 +308,12 @@ which is 14 mV at 0.70 V.
 ====== ============ ===================== ====================================================
 rail   limit        static drop           worst point
 ====== ============ ===================== ====================================================
-VDD    2% (14 mV)   1.40% (9.80 mV)       ``u_measure.u_framing.input_refl[20]``,
+VDD    2% (14 mV)   1.40% (9.77 mV)       ``u_measure.u_framing.input_refl[20]``,
                                           (51.38, 87.21) um
-VSS    2% (14 mV)   1.34% (9.38 mV)       the same cell, (51.38, 86.94) um
+VSS    2% (14 mV)   1.34% (9.35 mV)       the same cell, (51.38, 86.94) um
 ====== ============ ===================== ====================================================
 
-The drops are from run signoff-full-4 (commit 129a8c1). The analysis was
+The drops are from run eco1-signoff-2 (commit b5b0360). The analysis was
 static, with the supply held ideal over each M9 pin shape along its whole
 length (10 shapes for ``VDD``, 11 for ``VSS``). Its current came from the
 workload power at TT in Power (60.2 mW), in which each SRAM counts with the
@@ -313,7 +336,7 @@ and supply straps run on M5, M6 and M7. The top routes nothing on M1 to M7
 over the block. On M8 and M9 the block has only its own supply straps, and
 the rest of both layers belongs to the top, which keeps the kit's wide-metal
 spacing to the straps. Between neighbouring strap pairs 17.4 um of each
-21.6 um pitch are free. Run signoff-full-4 found no signal wire above M7 and
+21.6 um pitch are free. Run eco1-signoff-2 found no signal wire above M7 and
 no supply wire above M9.
 
 The block sets no routing blockage. Its layout holds six placement blockages
@@ -328,20 +351,20 @@ Power
 ======================================= ===========
 part                                    power (mW)
 ======================================= ===========
-clock network                           4.7
+clock network                           4.8
 registers                               12.2
-combinational cells                     6.0
+combinational cells                     5.9
 SRAMs, from their Liberty view          16.3
 SRAMs, stated at 3.5 mW each            21.0
 total                                   60.2
 ======================================= ===========
 
-The figures are from run signoff-full-4 (commit 129a8c1) at TT in ``func``.
+The figures are from run eco1-signoff-2 (commit b5b0360) at TT in ``func``.
 The activity comes from the testbench run ``+test=workload +seed=1`` (a swath
 of 14 back-to-back lines with a drifting fit), simulated on the routed
 netlist without cell delays, so glitch power is left out. The run lasts
-5,824 cycles (6.21 us) with ``clk`` at 1.066 ns and ``cfg_clk`` at 5 ns, and
-every one of the 236,064 pins was annotated. The power is an average over the
+5,904 cycles (6.29 us) with ``clk`` at 1.066 ns and ``cfg_clk`` at 5 ns, and
+every one of the 237,311 pins was annotated. The power is an average over the
 whole run, of which the 14 input lines fill 3,584 cycles, and not the power
 of a sustained stream. Leakage is 0.86 mW of the total.
 
@@ -357,12 +380,15 @@ no chain crosses clocks.
 ====== ============= ======== ==================================== ==========
 chains clock         length   ports                                polarity
 ====== ============= ======== ==================================== ==========
-0 to 6 ``clk``       1,455    ``scan_in[n]``, ``scan_out[n]``      inverted
-7      ``clk``       1,448    ``scan_in[7]``, ``scan_out[7]``      true
+0 to 5 ``clk``       1,455    ``scan_in[n]``, ``scan_out[n]``      inverted
+6      ``clk``       1,503    ``scan_in[6]``, ``scan_out[6]``      inverted
+7      ``clk``       1,496    ``scan_in[7]``, ``scan_out[7]``      true
 8      ``cfg_clk``   77       ``scan_in[8]``, ``scan_out[8]``      inverted
 ====== ============= ======== ==================================== ==========
 
-Lengths and polarities are from the chain file of run signoff-full-4's
+ECO 1 inserted its 96 new flops into chains 6 and 7, 48 in each, as one run
+between the two neighbouring flops of the chain that lie nearest to them.
+Lengths and polarities are from the chain file of run eco1-signoff-2's
 layout. The ASAP7 scan flop has only an inverting output, so a chain with an
 odd number of stages shows the complement of the bits shifted in. Each
 chain's end reaches ``scan_out`` through an ``AND2x2`` with ``scan_en``, so
@@ -370,8 +396,8 @@ chain's end reaches ``scan_out`` through an ``AND2x2`` with ``scan_en``, so
 clock gates take ``scan_en`` as their test enable. The chain file of the views
 lists every chain's flops in order from ``scan_in`` to ``scan_out``.
 
-``shift`` met setup at SS with +7,282.4 ps (run signoff-full-4), and
-``make check-own`` shifted a stream through all nine chains of the same
+``shift`` met setup at SS with +7,256.0 ps (run eco1-signoff-2), and
+``make eco-check-own`` shifted a stream through all nine chains of the same
 layout without an error. No test patterns come with the block, and fault
 coverage has not been measured.
 
@@ -387,7 +413,7 @@ estimates:
   10% either way, twice the cells' derate.
 * the insertion delay to the six SRAM clock pins and the skew that includes
   them, in Clocks and latency.
-* the SRAMs' share of the power (37.3 of 60.2 mW in run signoff-full-4),
+* the SRAMs' share of the power (37.3 of 60.2 mW in run eco1-signoff-2),
   which is the view's own power at the workload plus the stated 3.5 mW for
   each SRAM, and the IR drop that was fed with it.
 * the GDS, its design-rule run and its trace of metal to pins, where each
