@@ -29,6 +29,10 @@ release-1.0         2fa969a   clean clone,     +39.5      0         +7.0      0 
                               signed off
 rebuild-steps       5717662   clean clone,     n/a        n/a       n/a       n/a       n/a    9,267 cells  ``rebuild-steps.rst``
                               views
+eco1-trial          f0bf420   ECO, partial     +39.5      0         n/a       0         n/a    n/a          ``eco1.rst``
+                              sign-off
+eco1-signoff-1      a5e11bc   ECO, signoff     +39.5      0         +5.8      0         0      9,322 cells  ``eco1.rst``
+eco1-signoff-2      b5b0360   ECO, signed off  +39.5      0         +6.4      0         0      9,322 cells  ``eco1.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
@@ -37,3 +41,6 @@ are the attempts on the clock-latency margin, each from the placed database
 of signoff-full-3's netlist with the flow of commit 14a0d4a changed in one
 respect. Their slack is the router's own figure on its extraction, except
 for clock-5, which had a trial sign-off of every layout and timing check.
+The eco1 runs are sign-offs of ECO 1's layout under
+``signoff/cuckoo_reg_eco1.toml``; eco1-trial stands for three partial runs on
+the first builds of the ECO.
