@@ -25,7 +25,7 @@ CELL_LIBERTY = $(foreach vt,LVT SLVT,$(addprefix $(CELL_LIBERTY_DIR)/asap7sc7p5t
     SEQ_$(vt)_TT_nldm_220123.lib))
 
 OWN_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks check-lanes check-cases check-solver \
-    check-pins check-views
+    check-pins check-views check-floorplan
 # the checks of a layout, which an ECO's layout gets too, with the floorplan and scan check of its final DEF
 LAYOUT_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks check-pins check-views check-floorplan
 
@@ -186,6 +186,14 @@ check-views-bad:
 	test "$$(grep -c 'shift .* differs from sign-off' $(CHECK_WORK)/bad/views_check.txt)" -eq 0
 	tail -1 $(CHECK_WORK)/bad/views_check.txt | grep -qx FAIL
 	@echo "views check failed on a pixel input moved to the east edge, M9 obstructed and func budgets without reference register, as expected"
+
+check-floorplan-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	python3 checks/floorplan_check.py tests/cases/bad_floorplan.def --chains tests/cases/bad_scan_chains.txt \
+	    > $(CHECK_WORK)/bad/floorplan_check.txt; test $$? -eq 1
+	grep -q "aspect 1.000, target 1.6" $(CHECK_WORK)/bad/floorplan_check.txt
+	grep -q "chain 3 ends on u_core_sync.stage1" $(CHECK_WORK)/bad/floorplan_check.txt
+	@echo "floorplan and scan check failed on a square core and a chain that ends on a first synchronizer stage, as expected"
 
 check-pins-bad:
 	@mkdir -p $(CHECK_WORK)/bad
