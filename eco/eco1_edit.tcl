@@ -208,20 +208,23 @@ proc legalize_new {} {
 }
 legalize_new
 
-# clock leaves of their own: the new registers in groups of at most the tree's cluster size, each on
-# a buffer of its nearest leaf's type, fed from that leaf's parent net and placed at the group's centre.
-# Groups start from halving the longer side and are then drawn together by a few rounds of nearest-centre
-# assignment within the size, since wide groups came out about 13 ps later than the tree's own leaves.
+# clock leaves of their own: the new registers in groups of eight, each on a buffer of its nearest
+# leaf's type, fed from that leaf's parent net and placed at the group's centre. Groups start from
+# cutting the longer side and are then drawn together by a few rounds of nearest-centre assignment.
+# Twelve sinks a leaf, over the new flops' wider spread, loaded a leaf with 9.8 fF and put the new
+# flops 2 ps after the latest sink of 1.0; with eight they arrive within the spread of the 1.0 tree.
+set eco_leaf_sinks 8
 proc split_groups {flops limit} {
-    if {[llength $flops] <= $limit} {
+    set count [expr {([llength $flops] + $limit - 1) / $limit}]
+    if {$count <= 1} {
         return [list $flops]
     }
     set xs [lmap flop $flops { lindex [place_of $flop] 0 }]
     set ys [lmap flop $flops { lindex [place_of $flop] 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lsort -command [list compare_axis $axis] $flops]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]]
+    set first [expr {round([llength $sorted] * ($count / 2) / double($count))}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit] [split_groups [lrange $sorted $first end] $limit]]
 }
 proc compare_axis {axis first second} {
     return [expr {[lindex [place_of $first] $axis] - [lindex [place_of $second] $axis]}]
@@ -269,10 +272,11 @@ foreach net [$block getNets] {
     if {![string match clknet_leaf_*_clk [$net getName]] || [string match *cfg_clk [$net getName]]} continue
     lappend leaf_buffers [[$net getFirstOutput] getInst]
 }
-set clock_groups [split_groups $new_flops $clock_sink_cluster_size]
+set clock_groups [split_groups $new_flops $eco_leaf_sinks]
 set clock_groups [tighten_groups $clock_groups [tcl::mathfunc::max {*}[lmap group $clock_groups { llength $group }]]]
 
-# no parent net takes more than half of the new leaves, so that the added load is shared
+# no parent net takes more than half of the new leaves, so that the added load is shared; at a third,
+# two leaves went to the parent of another branch and the skew rose to 110 ps
 set parent_limit [expr {([llength $clock_groups] + 1) / 2}]
 set parent_use [dict create]
 set index 0
