@@ -79,6 +79,51 @@ def is_register(master):
     return master.startswith(("DFF", "SDF", "ICG", "DHL", "DLL"))
 
 
+def gate_function(master):
+    return re.sub(r"x\d+(p\d+)?f?_ASAP7_75t_S?L$", "", master)
+
+
+def cone_keys(cells, ports, outputs, macros):
+    """A key for each net: its gate's function and the keys of its inputs, down to registers, RTL cells
+    and ports, which are known by name."""
+    driver = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in outputs[master]:
+                driver[net] = (name, pin)
+    keys = {}
+    for net in driver:
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in keys:
+                continue
+            source = driver.get(current)
+            if source is None:
+                keys[current] = ("port", current) if current in ports else ("open", current)
+                continue
+            name, pin = source
+            master, pins = cells[name]
+            if is_register(master) or master in macros or not SYNTHESIZED.match(name):
+                keys[current] = ("cell", name, pin)
+                continue
+            inputs = sorted((input_pin, net_in) for input_pin, net_in in pins.items() if input_pin not in outputs[master])
+            if expanded:
+                keys[current] = hash((gate_function(master), pin, tuple((p, keys[n]) for p, n in inputs)))
+                continue
+            stack.append((current, True))
+            stack.extend((net_in, False) for _, net_in in inputs if net_in not in keys)
+    return driver, keys
+
+
+def equal_gates(new_cells, new_ports, start_cells, start_ports, outputs, macros):
+    _, start_keys = cone_keys(start_cells, start_ports, outputs, macros)
+    known = set(start_keys.values())
+    new_driver, new_keys = cone_keys(new_cells, new_ports, outputs, macros)
+    return [new_driver[net][0] for net, key in new_keys.items()
+            if net in new_driver and key in known and SYNTHESIZED.match(new_driver[net][0])]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
@@ -88,6 +133,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--start", help="synthesized netlist of the start layout, to count the gates that it has too")
     options = parser.parse_args()
 
     outputs, inputs = read_lef_pins(options.lef)
@@ -243,6 +289,13 @@ def main():
         out.write("set eco_pins {\n" + "\n".join(pin_lines) + "\n}\n")
         out.write("set eco_rewires {\n" + "\n".join(rewire_lines) + "\n}\n")
 
+    # gates of the patch whose function of registers and ports the start netlist computes too: they are
+    # copied all the same, and only counted here
+    shared = 0
+    if options.start:
+        start_cells, start_ports = read_netlist(options.start)
+        shared = len(patch & set(equal_gates(new_cells, ports, start_cells, start_ports, outputs, macros)))
+
     rewired = sorted({name for name, _, _ in changed if name not in new_register_set})
     masters = defaultdict(int)
     for name in patch:
@@ -252,6 +305,8 @@ def main():
         out.write(f"changed registers            {len(rewired)}\n")
         out.write(f"gates of the changed cones   {len(patch)}\n")
         out.write(f"new nets                     {len(names)}\n")
+        if options.start:
+            out.write(f"gates the start has too      {shared}\n")
         for name in rewired:
             out.write(f"changed register  {name}\n")
         for name in new_registers:

@@ -47,7 +47,7 @@ $(ECO_NETLIST): $(call stamp,eco_rtl) $(call stamp,synthesis)
 	@cat $(ECO_DIR)/synth/cells.rpt
 
 $(ECO_DIR)/cones.tcl: $(ECO_NETLIST) $(LAYOUT_DIR)/final.odb $(call stamp,eco_cones)
-	python3 eco/cones.py --new $(ECO_NETLIST) --layout $(LAYOUT_DIR)/final.v \
+	python3 eco/cones.py --new $(ECO_NETLIST) --layout $(LAYOUT_DIR)/final.v --start $(NETLIST) \
 	    $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) \
 	    --macro fakeram_256x128 --tcl $@ --report $(ECO_DIR)/cones.rpt
 
