@@ -18,16 +18,16 @@ cuckoo_reg,wire_length_um,457024
 cuckoo_reg-eco1,bench_cycles,5904
 cuckoo_reg-eco1,bench_latency_cycles,312
 cuckoo_reg-eco1,bench_pixels_per_cycle,8
-cuckoo_reg-eco1,cell_area_um2,9321.87
+cuckoo_reg-eco1,cell_area_um2,9329.45
 cuckoo_reg-eco1,core_area_um2,30815.8
 cuckoo_reg-eco1,die_area_um2,32393.3
 cuckoo_reg-eco1,excepted_endpoints,990
 cuckoo_reg-eco1,exceptions,16
-cuckoo_reg-eco1,hold_slack_ns,0.00642
+cuckoo_reg-eco1,hold_slack_ns,0.006998
 cuckoo_reg-eco1,max_delays_ns,11.0667
 cuckoo_reg-eco1,period_ns,1.06667
-cuckoo_reg-eco1,power_mw,60.1551
+cuckoo_reg-eco1,power_mw,60.1683
 cuckoo_reg-eco1,setup_slack_ns,0.039498
 cuckoo_reg-eco1,synth_cells,47330
 cuckoo_reg-eco1,timed_endpoints,49639
-cuckoo_reg-eco1,wire_length_um,460018
+cuckoo_reg-eco1,wire_length_um,460089

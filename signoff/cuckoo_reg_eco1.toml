@@ -94,11 +94,12 @@ except = [
 figure = "cells_moved"
 max = 0
 
-# the first trial (run eco1-trial) rerouted 1,023 nets: the 451 new ones, the start nets whose pins
-# changed, and neighbours that the router moved
+# the first full trial of the edit with twelve clock leaves (run eco1-signoff-3) rerouted 1,220 nets:
+# the 463 new nets of the edit, the 98 of the routed hold repair's buffers, the start nets whose pins changed,
+# and neighbours that the router moved
 [[goal]]
 figure = "nets_rerouted"
-max = 1100
+max = 1300
 
 # the patched bench must not pass when it reads the expected outputs of release 1.0
 [[fault]]
