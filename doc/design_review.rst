@@ -206,8 +206,8 @@ finding. Runs of the patched bench are named by their plusargs without the
        60 ps, and every existing sink on it moves by 10 to 26 ps at FF, where
        1.0 keeps +7.0 ps of hold.
      - serious
-     - The new flops get eight leaves of their own (BUFx4 as their
-       neighbours, 12 sinks each, gathered by nearest centre), fed from the
+     - The new flops get twelve leaves of their own (BUFx4 as their
+       neighbours, eight sinks each, gathered by nearest centre), fed from the
        neighbours' parent nets, no parent taking more than half of them; no
        sink joins an existing leaf, and routed repair covers every path in
        both modes.

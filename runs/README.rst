@@ -32,7 +32,12 @@ rebuild-steps       5717662   clean clone,     n/a        n/a       n/a       n/
 eco1-trial          f0bf420   ECO, partial     +39.5      0         n/a       0         n/a    n/a          ``eco1.rst``
                               sign-off
 eco1-signoff-1      a5e11bc   ECO, signoff     +39.5      0         +5.8      0         0      9,322 cells  ``eco1.rst``
-eco1-signoff-2      b5b0360   ECO, signed off  +39.5      0         +6.4      0         0      9,322 cells  ``eco1.rst``
+eco1-signoff-2      b5b0360   ECO, sign-off    +39.5      0         +6.4      0         0      9,322 cells  ``eco1.rst``
+                              passed
+eco1-leaves-8       b5b0360   ECO, routed      +34.2      0         +7.4      0         n/a    n/a          ``eco1.rst``
+eco1-leaves-8-third b5b0360   ECO, routed      +34.2      0         +6.1      0         n/a    n/a          ``eco1.rst``
+eco1-signoff-3      7ef6afd   ECO, signoff     +39.5      0         +7.0      0         0      9,329 cells  ``eco1.rst``
+eco1-signoff-4      7ef6afd   ECO, signed off  +39.5      0         +7.0      0         0      9,329 cells  ``eco1.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
@@ -43,4 +48,6 @@ respect. Their slack is the router's own figure on its extraction, except
 for clock-5, which had a trial sign-off of every layout and timing check.
 The eco1 runs are sign-offs of ECO 1's layout under
 ``signoff/cuckoo_reg_eco1.toml``; eco1-trial stands for three partial runs on
-the first builds of the ECO.
+the first builds of the ECO. The two eco1-leaves runs are trials of the clock
+leaves on the edit of commit b5b0360 with its clock groups changed as
+``eco1.rst`` says, routed and repaired, with the router's own figures.
