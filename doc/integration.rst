@@ -2,8 +2,8 @@ Cuckoo-REG integration notes
 ============================
 
 ``cuckoo_reg`` is delivered to the chip as a flat hardened block in ASAP7. It
-holds six ``fakeram_256x128`` SRAMs and 58,859 placed standard cells (run
-eco1-signoff-2), runs the pixel path on ``clk`` at 937.5 MHz and the register
+holds six ``fakeram_256x128`` SRAMs and 58,961 placed standard cells (run
+eco1-signoff-4), runs the pixel path on ``clk`` at 937.5 MHz and the register
 port on ``cfg_clk`` at 200 MHz, and is fed on its own M9 supply straps. The
 ports, registers and handshakes are specified in the Cuckoo-REG interface
 specification, and the function, resets and floorplan in the Cuckoo-REG
@@ -14,12 +14,12 @@ routed layout of release 1.0 (commit 2fa969a). A ``FIT_OFFSET`` read now
 captures the shear and the line word of the record that it returns.
 ``FIT_SHEAR`` returns the captured shear, and the new register ``FIT_LINE``
 (0x30) returns the captured line word, as given in the Cuckoo-REG interface
-specification, section Reading a fit record. The ECO added 459 cells, removed
-182, moved none and rerouted 1,034 nets, and the ports, pins, pin order and
-outline of release 1.0 were kept (run eco1-signoff-2).
+specification, section Reading a fit record. The ECO added 561 cells, removed
+182, moved none and rerouted 1,220 nets, and the ports, pins, pin order and
+outline of release 1.0 were kept (run eco1-signoff-4).
 
 Every figure names the run it comes from. The layout figures are from run
-eco1-signoff-2, the full sign-off of the ECO's layout of commit b5b0360 under
+eco1-signoff-4, the full sign-off of the ECO's layout of commit 7ef6afd under
 ``signoff/cuckoo_reg_eco1.toml``, whose views are committed, or from the
 project's own checks on that layout. They change whenever the block is
 rebuilt.
@@ -37,7 +37,7 @@ core     222.048      138.780       2.160, 2.160
 ======== ============ ============= ===========================
 
 The outline was fixed at RTL freeze (commit 77e9a6a) and is the same in run
-eco1-signoff-2, whose die area (32,393.3 um2) sign-off holds to its goal. The
+eco1-signoff-4, whose die area (32,393.3 um2) sign-off holds to its goal. The
 long side runs west to east. The sensor receiver belongs on the west side and
 the defect comparator on the east side, because the pixel streams pass
 between the three blocks without retiming. The register
@@ -83,43 +83,43 @@ release 1.1:
 view          check                                         result                           run
 ============= ============================================= ================================ =========================
 abstract LEF  placed as a macro in an empty trial top of    size equal to the die, 721 of    ``make eco-check-own``,
-              the router                                    721 pins on their edge, M1 to    eco1-signoff-2
+              the router                                    721 pins on their edge, M1 to    eco1-signoff-4
                                                             M7 obstructed whole, M8 by the
                                                             14 straps, M9 free
-abstract LEF  the committed copy against the one built      equal                            eco1-signoff-2
+abstract LEF  the committed copy against the one built      equal                            eco1-signoff-4
               from the layout (``rebuilt``)
 GDS           outline and pins against the abstract         723 of 723 pins equal, with      ``make eco-check-own``,
-                                                            their labels                     eco1-signoff-2
-GDS           design rules, on 69 of the die's 345 windows  0 violations. 33,427 markers in  eco1-signoff-2
+                                                            their labels                     eco1-signoff-4
+GDS           design rules, on 69 of the die's 345 windows  0 violations. 33,424 markers in  eco1-signoff-4
                                                             14 stock rules are not judged.
-GDS           metal and vias traced to the cells' pins      0 shorts, 0 of 64,784 nets open, eco1-signoff-2
+GDS           metal and vias traced to the cells' pins      0 shorts, 0 of 64,886 nets open, eco1-signoff-4
               (ASAP7 has no LVS deck)                       723 of 723 port labels on their
                                                             pins
 Liberty       each corner against flat timing of the        at most 0.99 ps apart (TT,       ``make eco-check-own``,
-              netlist with its SPEF, at the pixel ports     clock to output, early)          eco1-signoff-2
+              netlist with its SPEF, at the pixel ports     clock to output, early)          eco1-signoff-4
               and the fit record
-Liberty       the committed copies against those built      within 1%                        eco1-signoff-2
+Liberty       the committed copies against those built      within 1%                        eco1-signoff-4
               from the layout (``rebuilt``)
-netlist       equivalence with the synthesized netlist,     392 of 392 outputs and 11,810    eco1-signoff-2
+netlist       equivalence with the synthesized netlist,     392 of 392 outputs and 11,810    eco1-signoff-4
               ``scan_en`` and ``test_mode`` at 0            of 11,810 registers proved
-netlist       the twelve testbench runs on the synthesized  24 of 24 pass, from four start   eco1-signoff-2
+netlist       the twelve testbench runs on the synthesized  24 of 24 pass, from four start   eco1-signoff-4
               and the routed netlist                        states each
-netlist, SPEF the hand-off files in fresh timer sessions,   within 0.14 ps of sign-off's     ``make eco-check-own``,
-and SDC       worst setup and hold in each mode and corner  worst slack                      eco1-signoff-2
-SPEF          the sign-off's own extraction at SS, TT, FF   0 of 64,594 loaded nets without  eco1-signoff-2
+netlist, SPEF the hand-off files in fresh timer sessions,   within 0.78 ps of sign-off's     ``make eco-check-own``,
+and SDC       worst setup and hold in each mode and corner  worst slack                      eco1-signoff-4
+SPEF          the sign-off's own extraction at SS, TT, FF   0 of 64,696 loaded nets without  eco1-signoff-4
                                                             parasitics
-SDC           sign-off checks of both modes (constraints,   pass, 16 exceptions, each with   eco1-signoff-2
+SDC           sign-off checks of both modes (constraints,   pass, 16 exceptions, each with   eco1-signoff-4
               coverage, exceptions)                         its reason
 scan chains   shift through all nine chains at 10 ns        pass, 0 errors                   ``make eco-check-own``,
-                                                                                             eco1-signoff-2
+                                                                                             eco1-signoff-4
 ============= ============================================= ================================ =========================
 
 The platform has one set of extraction rules, so sign-off times SS, TT and
-FF with one extraction (70.49 pF of wire, run eco1-signoff-2), and the SPEF
+FF with one extraction (70.51 pF of wire, run eco1-signoff-4), and the SPEF
 files named for max RC, min RC and typical are copies of it. The read-back of
 the 1.0 views is recorded in the run record of the views' read-back in
 ``runs/``, and that of the 1.1 views is the views check of
-``make eco-check-own`` on the layout of run eco1-signoff-2.
+``make eco-check-own`` on the layout of run eco1-signoff-4.
 
 Pins
 ----
@@ -133,7 +133,7 @@ of its neighbouring pins lie more than 20 um apart. Pins of different buses
 interleave within their spans.
 
 The table is generated by ``checks/pin_table.py`` from the routed DEF of run
-eco1-signoff-2 (commit b5b0360), with
+eco1-signoff-4 (commit 7ef6afd), with
 ``python3 checks/pin_table.py build/eco1/layout/final.def``. The ECO kept
 every pin, so the routed DEF of release 1.0 (``build/layout/final.def``)
 gives the same table. The same command prints the supply table in Supplies
@@ -202,24 +202,24 @@ rows show where the same tree lands.
 ============ ============= ================ ==================== ===========
 corner       mean (ps)     worst (ps)       pixel ports (ps)     skew (ps)
 ============ ============= ================ ==================== ===========
-SS           308.1         340.3            280.5 to 331.2       21.8
+SS           308.2         338.1            280.5 to 331.2       19.5
 TT           226.0         250.7            203.6 to 244.2       19.0
 FF           178.9         200.6            159.7 to 194.3       19.9
 rule at SS   310           at most 350      270 to 350           within 80
 ============ ============= ================ ==================== ===========
 
-The figures are from ``make check-clocks`` on the layout of run eco1-signoff-2
-(commit b5b0360). The mean is taken over the 11,731 registers on ``clk``,
+The figures are from ``make check-clocks`` on the layout of run eco1-signoff-4
+(commit 7ef6afd). The mean is taken over the 11,731 registers on ``clk``,
 midway between early and late arrival. The worst insertion delay covers those
 registers, the 23 clock gates and the six SRAM clock pins, and the skew
 covers the registers and SRAM clock pins. The pixel-port window covers the
 524 registers on pixel ports (262 inputs, 262 outputs), from the earliest
 early to the latest late arrival. The check read the layout's one extraction
 and the SRAM's typical view at every corner, with the ``clk`` pin driven by a
-``BUFx4_ASAP7_75t_L`` as the constraints model it. At SS the mean lies 1.9 ps
+``BUFx4_ASAP7_75t_L`` as the constraints model it. At SS the mean lies 1.8 ps
 below the shared 310 ps, and the top counts that difference together with
 the skew between the blocks' pins. The worst insertion delay is a late
-arrival, with the 5% late derates, and leaves 9.7 ps to the 350 ps cap.
+arrival, with the 5% late derates, and leaves 11.9 ps to the 350 ps cap.
 
 At the ``clk`` pin the top must:
 
@@ -235,8 +235,8 @@ At the ``clk`` pin the top must:
 
 Port budgets are the share of the period outside the block, counted from
 the mean register latency of the port's clock. The minimum delay outside the
-block is 0 ps for every port. The mean latency of ``cfg_clk`` is 60.1 ps at
-SS (run eco1-signoff-2).
+block is 0 ps for every port. The mean latency of ``cfg_clk`` is 60.2 ps at
+SS (run eco1-signoff-4).
 
 =============================== ============ ==========================
 ports                           budget (ps)  clock
@@ -287,7 +287,7 @@ The block's supply pins are its M9 straps, vertical, 1.6 um wide, on a
 strap's centre 6.0 um from the core's west edge, which puts the first ``VSS``
 strap at x = 8.160 um and the first ``VDD`` strap at x = 10.760 um. The table
 is printed by ``checks/pin_table.py`` from the routed DEF of run
-eco1-signoff-2 (commit b5b0360). Extent is the straps' span in y.
+eco1-signoff-4 (commit 7ef6afd). Extent is the straps' span in y.
 
 ======= ===== ========= ====== ========== ================= ========== ================
 net     layer direction straps width (um) centres (um)      pitch (um) extent (um)
@@ -299,7 +299,7 @@ net     layer direction straps width (um) centres (um)      pitch (um) extent (u
 Under them the block has M8 straps of its own, which are not pins. They are
 horizontal and 1.6 um wide, seven ``VSS`` straps at y = 8.160 + 21.6k um and
 seven ``VDD`` straps at y = 10.760 + 21.6k um (k = 0 to 6), reaching from
-about x = 5.9 to 224.2 um (run eco1-signoff-2). The top connects to every M9
+about x = 5.9 to 224.2 um (run eco1-signoff-4). The top connects to every M9
 strap, from above through V9 or with M9 of its own laid over the strap.
 
 The Cuckoo-REG specification gives the block 2% of the supply on each rail,
@@ -313,7 +313,7 @@ VDD    2% (14 mV)   1.40% (9.77 mV)       ``u_measure.u_framing.input_refl[20]``
 VSS    2% (14 mV)   1.34% (9.35 mV)       the same cell, (51.38, 86.94) um
 ====== ============ ===================== ====================================================
 
-The drops are from run eco1-signoff-2 (commit b5b0360). The analysis was
+The drops are from run eco1-signoff-4 (commit 7ef6afd). The analysis was
 static, with the supply held ideal over each M9 pin shape along its whole
 length (10 shapes for ``VDD``, 11 for ``VSS``). Its current came from the
 workload power at TT in Power (60.2 mW), in which each SRAM counts with the
@@ -336,7 +336,7 @@ and supply straps run on M5, M6 and M7. The top routes nothing on M1 to M7
 over the block. On M8 and M9 the block has only its own supply straps, and
 the rest of both layers belongs to the top, which keeps the kit's wide-metal
 spacing to the straps. Between neighbouring strap pairs 17.4 um of each
-21.6 um pitch are free. Run eco1-signoff-2 found no signal wire above M7 and
+21.6 um pitch are free. Run eco1-signoff-4 found no signal wire above M7 and
 no supply wire above M9.
 
 The block sets no routing blockage. Its layout holds six placement blockages
@@ -359,12 +359,12 @@ SRAMs, stated at 3.5 mW each            21.0
 total                                   60.2
 ======================================= ===========
 
-The figures are from run eco1-signoff-2 (commit b5b0360) at TT in ``func``.
+The figures are from run eco1-signoff-4 (commit 7ef6afd) at TT in ``func``.
 The activity comes from the testbench run ``+test=workload +seed=1`` (a swath
 of 14 back-to-back lines with a drifting fit), simulated on the routed
 netlist without cell delays, so glitch power is left out. The run lasts
 5,904 cycles (6.29 us) with ``clk`` at 1.066 ns and ``cfg_clk`` at 5 ns, and
-every one of the 237,311 pins was annotated. The power is an average over the
+every one of the 237,515 pins was annotated. The power is an average over the
 whole run, of which the 14 input lines fill 3,584 cycles, and not the power
 of a sustained stream. Leakage is 0.86 mW of the total.
 
@@ -388,7 +388,7 @@ chains clock         length   ports                                polarity
 
 ECO 1 inserted its 96 new flops into chains 6 and 7, 48 in each, as one run
 between the two neighbouring flops of the chain that lie nearest to them.
-Lengths and polarities are from the chain file of run eco1-signoff-2's
+Lengths and polarities are from the chain file of run eco1-signoff-4's
 layout. The ASAP7 scan flop has only an inverting output, so a chain with an
 odd number of stages shows the complement of the bits shifted in. Each
 chain's end reaches ``scan_out`` through an ``AND2x2`` with ``scan_en``, so
@@ -396,7 +396,7 @@ chain's end reaches ``scan_out`` through an ``AND2x2`` with ``scan_en``, so
 clock gates take ``scan_en`` as their test enable. The chain file of the views
 lists every chain's flops in order from ``scan_in`` to ``scan_out``.
 
-``shift`` met setup at SS with +7,256.0 ps (run eco1-signoff-2), and
+``shift`` met setup at SS with +7,256.2 ps (run eco1-signoff-4), and
 ``make eco-check-own`` shifted a stream through all nine chains of the same
 layout without an error. No test patterns come with the block, and fault
 coverage has not been measured.
@@ -413,7 +413,7 @@ estimates:
   10% either way, twice the cells' derate.
 * the insertion delay to the six SRAM clock pins and the skew that includes
   them, in Clocks and latency.
-* the SRAMs' share of the power (37.3 of 60.2 mW in run eco1-signoff-2),
+* the SRAMs' share of the power (37.3 of 60.2 mW in run eco1-signoff-4),
   which is the view's own power at the workload plus the stated 3.5 mW for
   each SRAM, and the IR drop that was fed with it.
 * the GDS, its design-rule run and its trace of metal to pins, where each
