@@ -38,6 +38,9 @@ eco1-leaves-8       b5b0360   ECO, routed      +34.2      0         +7.4      0 
 eco1-leaves-8-third b5b0360   ECO, routed      +34.2      0         +6.1      0         n/a    n/a          ``eco1.rst``
 eco1-signoff-3      7ef6afd   ECO, signoff     +39.5      0         +7.0      0         0      9,329 cells  ``eco1.rst``
 eco1-signoff-4      7ef6afd   ECO, signed off  +39.5      0         +7.0      0         0      9,329 cells  ``eco1.rst``
+release-1.1         127cce7   clean clone,     +39.5      0         +7.0      0         0      9,329 cells  ``release-1.1.rst``
+                              both signed off,
+                              release bars
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
