@@ -1,4 +1,11 @@
-set core_period 1066.667
+# the core clock period in ps comes from one variable: 1,066.667 (937.5 MHz) for releases 1.0 and 1.1 by
+# default, and 1000 for the 1.0 GHz grade, whose sign-off configuration, ECO stages, own checks and views
+# set CORE_PERIOD_PS
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 1066.667
+}
 set port_period 5000.0
 
 # clocks
