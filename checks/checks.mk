@@ -15,8 +15,9 @@ CHECK_THREADS = 4
 CHECK_STA = sta -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) BUILD_DIR=$(CHECK_BUILD)
 FOURSTATE_NETLISTS = $(CHECK_BUILD)/synth/cuckoo_reg.v $(CHECK_LAYOUT)/final.v
-# the RTL of the four-state run; an ECO's checks name the patched copy's design file
-FOURSTATE_DESIGN = design.json
+# the RTL of the four-state run and the clock periods that the timing checks must find in the constraints;
+# an ECO's checks name the patched copy's design file
+CHECK_DESIGN = design.json
 
 # cell functions for the netlist simulations; they are the same at every corner
 CELL_LIBERTY_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
@@ -29,7 +30,7 @@ OWN_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks c
 # the checks of a layout, which an ECO's layout gets too, with the floorplan and scan check of its final DEF
 LAYOUT_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks check-pins check-views check-floorplan
 
-.PHONY: check-own check-own-bad check-layout check-floorplan $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: check-own check-own-bad check-layout check-floorplan check-period-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 # every check runs, and the target fails at the end if any of them did
 check-own:
@@ -48,17 +49,17 @@ check-scan:
 	    --chains $(CHECK_LAYOUT)/scan_chains.txt --work $(CHECK_WORK)/scan_shift --liberty $(CELL_LIBERTY)
 
 check-fourstate:
-	python3 checks/four_state.py --simulator "$(FOURSTATE_SIM)" --design $(FOURSTATE_DESIGN) \
+	python3 checks/four_state.py --simulator "$(FOURSTATE_SIM)" --design $(CHECK_DESIGN) \
 	    $(addprefix --netlist ,$(FOURSTATE_NETLISTS)) --work $(CHECK_WORK)/four_state --liberty $(CELL_LIBERTY)
 
 check-slvt:
 	python3 checks/slvt_share.py $(CHECK_BUILD)/synth/cuckoo_reg.v $(CHECK_LAYOUT)/final.def
 
 check-feedback:
-	LAYOUT_DIR=$(CHECK_LAYOUT) $(CHECK_STA) checks/feedback_timing.tcl
+	DESIGN_FILE=$(CHECK_DESIGN) LAYOUT_DIR=$(CHECK_LAYOUT) $(CHECK_STA) checks/feedback_timing.tcl
 
 check-clocks:
-	python3 checks/clock_report.py --layout $(CHECK_LAYOUT) --work $(CHECK_WORK)/clock_report
+	python3 checks/clock_report.py --layout $(CHECK_LAYOUT) --design $(CHECK_DESIGN) --work $(CHECK_WORK)/clock_report
 
 # every bench run at 7 and 11 lanes, each lane count built in its own folder
 check-lanes:
@@ -80,7 +81,7 @@ check-pins:
 	python3 checks/pin_table.py $(CHECK_LAYOUT)/final.def --document doc/integration.rst
 
 # expected failures, each on a damaged input
-check-own-bad: $(addsuffix -bad,$(OWN_CHECKS))
+check-own-bad: $(addsuffix -bad,$(OWN_CHECKS)) check-period-bad
 
 check-scan-bad:
 	@mkdir -p $(CHECK_WORK)/bad
@@ -117,7 +118,7 @@ check-feedback-bad:
 	@mkdir -p $(CHECK_WORK)/bad/slow_wires
 	ln -sf $(abspath $(CHECK_LAYOUT)/final.v) $(CHECK_WORK)/bad/slow_wires/final.v
 	python3 tests/cases/damage_spef.py $(CHECK_LAYOUT)/final.spef $(CHECK_WORK)/bad/slow_wires/final.spef --factor 10
-	LAYOUT_DIR=$(CHECK_WORK)/bad/slow_wires $(CHECK_STA) checks/feedback_timing.tcl \
+	DESIGN_FILE=$(CHECK_DESIGN) LAYOUT_DIR=$(CHECK_WORK)/bad/slow_wires $(CHECK_STA) checks/feedback_timing.tcl \
 	    > $(CHECK_WORK)/bad/feedback_timing.txt; test $$? -eq 1
 	grep -E "^worst setup slack +-[0-9.]+ ps" $(CHECK_WORK)/bad/feedback_timing.txt
 	tail -1 $(CHECK_WORK)/bad/feedback_timing.txt | grep -qx FAIL
@@ -128,8 +129,8 @@ check-clocks-bad:
 	ln -sf $(abspath $(CHECK_LAYOUT)/final.v) $(CHECK_WORK)/bad/slow_clock_leaf/final.v
 	python3 tests/cases/damage_spef.py $(CHECK_LAYOUT)/final.spef $(CHECK_WORK)/bad/slow_clock_leaf/final.spef \
 	    --nets clknet_leaf_1_clk --factor 10
-	python3 checks/clock_report.py --layout $(CHECK_WORK)/bad/slow_clock_leaf --work $(CHECK_WORK)/bad/clock_report \
-	    > $(CHECK_WORK)/bad/clock_report.txt; test $$? -eq 1
+	python3 checks/clock_report.py --layout $(CHECK_WORK)/bad/slow_clock_leaf --design $(CHECK_DESIGN) \
+	    --work $(CHECK_WORK)/bad/clock_report > $(CHECK_WORK)/bad/clock_report.txt; test $$? -eq 1
 	grep -E "^missed at SS: insertion delay, skew" $(CHECK_WORK)/bad/clock_report.txt
 	tail -1 $(CHECK_WORK)/bad/clock_report.txt | grep -qx FAIL
 	@echo "clock report failed on a clock leaf net with ten times its resistance and capacitance, as expected"
@@ -171,13 +172,13 @@ VIEWS_CHECK = $(or $(PYTHON_EXE),python3) checks/views_check.py --layout $(CHECK
 
 .PHONY: check-views check-views-bad
 check-views:
-	$(VIEWS_CHECK) --views $(CHECK_BUILD)/views --work $(CHECK_WORK)/views
+	$(VIEWS_CHECK) --views $(CHECK_BUILD)/views --design $(CHECK_DESIGN) --work $(CHECK_WORK)/views
 
 check-views-bad:
 	@mkdir -p $(CHECK_WORK)/bad
 	python3 checks/damage_views.py $(CHECK_BUILD)/views $(CHECK_WORK)/bad/views
-	$(VIEWS_CHECK) --views $(CHECK_WORK)/bad/views --work $(CHECK_WORK)/bad/views_check --parts lef,gds,timing \
-	    > $(CHECK_WORK)/bad/views_check.txt; test $$? -eq 1
+	$(VIEWS_CHECK) --views $(CHECK_WORK)/bad/views --design $(CHECK_DESIGN) --work $(CHECK_WORK)/bad/views_check \
+	    --parts lef,gds,timing > $(CHECK_WORK)/bad/views_check.txt; test $$? -eq 1
 	test "$$(grep -c 'report was not made on' $(CHECK_WORK)/bad/views_check.txt)" -eq 0
 	grep "pin trans_in_valid is on the east edge, not west" $(CHECK_WORK)/bad/views_check.txt
 	grep "pin trans_in_valid: abstract shapes .* not in the GDS" $(CHECK_WORK)/bad/views_check.txt
@@ -202,3 +203,31 @@ check-pins-bad:
 	python3 checks/pin_table.py $(CHECK_WORK)/bad/no_rdata.def > $(CHECK_WORK)/bad/pin_table.txt 2>&1; test $$? -eq 1
 	grep -q "PINS says 723 pins, the section holds 691" $(CHECK_WORK)/bad/pin_table.txt
 	@echo "pin table failed on a DEF without the cfg_rdata pins, as expected"
+
+# the layout timed at its own period against a design file whose clk period is one sixteenth shorter
+# (1.000 ns for releases 1.0 and 1.1), so that each timing check fails on the period alone
+PERIOD_BAD_DESIGN = $(CHECK_WORK)/bad/period_design.json
+PERIOD_LINE = ^clock clk period [0-9]+\.[0-9]{3} ps, design file $(PERIOD_BAD_DESIGN) [0-9]+\.[0-9]{3} ps$$
+PERIOD_FAILURE = at a period other than the design file's$$
+check-period-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	python3 tests/cases/damage_design_period.py $(CHECK_DESIGN) $(PERIOD_BAD_DESIGN) --factor 0.9375
+	DESIGN_FILE=$(PERIOD_BAD_DESIGN) LAYOUT_DIR=$(CHECK_LAYOUT) $(CHECK_STA) checks/feedback_timing.tcl \
+	    > $(CHECK_WORK)/bad/period_feedback.txt; test $$? -eq 1
+	grep -E "$(PERIOD_LINE)" $(CHECK_WORK)/bad/period_feedback.txt
+	grep -qE "$(PERIOD_FAILURE)" $(CHECK_WORK)/bad/period_feedback.txt
+	grep -qE "^worst setup slack +[0-9.]+ ps" $(CHECK_WORK)/bad/period_feedback.txt
+	tail -1 $(CHECK_WORK)/bad/period_feedback.txt | grep -qx FAIL
+	python3 checks/clock_report.py --layout $(CHECK_LAYOUT) --design $(PERIOD_BAD_DESIGN) \
+	    --work $(CHECK_WORK)/bad/period_clock_report > $(CHECK_WORK)/bad/period_clocks.txt; test $$? -eq 1
+	grep -E "$(PERIOD_LINE)" $(CHECK_WORK)/bad/period_clocks.txt
+	grep -qE "$(PERIOD_FAILURE)" $(CHECK_WORK)/bad/period_clocks.txt
+	test "$$(grep -c '^missed at SS' $(CHECK_WORK)/bad/period_clocks.txt)" -eq 0
+	tail -1 $(CHECK_WORK)/bad/period_clocks.txt | grep -qx FAIL
+	$(VIEWS_CHECK) --views $(CHECK_BUILD)/views --design $(PERIOD_BAD_DESIGN) --work $(CHECK_WORK)/bad/period_views \
+	    --parts timing > $(CHECK_WORK)/bad/period_views.txt; test $$? -eq 1
+	grep -E "$(PERIOD_LINE)" $(CHECK_WORK)/bad/period_views.txt
+	grep -qE "$(PERIOD_FAILURE)" $(CHECK_WORK)/bad/period_views.txt
+	grep -qx "1 problems" $(CHECK_WORK)/bad/period_views.txt
+	tail -1 $(CHECK_WORK)/bad/period_views.txt | grep -qx FAIL
+	@echo "feedback timing, clock report and views check failed on a design file whose clk period is one sixteenth short of the constraints', as expected"

@@ -4,6 +4,7 @@ set corner $::env(CORNER)
 set output_path $::env(OUTPUT)
 
 read_layout $corner $layout_dir
+puts [format "clock clk period %.6f ps" [get_property [get_clocks clk] period]]
 with_output_to_variable ignored {
     report_worst_slack -max
     report_worst_slack -min

@@ -3,9 +3,12 @@
 import argparse
 import csv
 import os
+import re
 import subprocess
 import sys
 import time
+
+from design_period import clock_period_ps, period_differs, period_line
 
 CORNERS = ["SS", "TT", "FF"]
 INSERTION_LIMIT = 350.0
@@ -70,7 +73,12 @@ def main():
     parser = argparse.ArgumentParser(description="clock latency and skew of clk at SS, TT and FF")
     parser.add_argument("--layout", default="build/layout")
     parser.add_argument("--work", default="build/checks/clock_report")
+    parser.add_argument("--design", default="design.json")
     options = parser.parse_args()
+    try:
+        design_period = clock_period_ps(options.design)
+    except ValueError as error:
+        fail(str(error))
     for name in ("final.v", "final.spef"):
         if not os.path.isfile(os.path.join(options.layout, name)):
             fail(f"missing input {os.path.join(options.layout, name)}")
@@ -88,9 +96,15 @@ def main():
         command = ["sta", "-no_splash", "-threads", "1", "-exit", "checks/clock_latency.tcl"]
         sessions[corner] = (subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT), table)
     tables = {}
+    periods = {}
     for corner, (session, table) in sessions.items():
+        log = os.path.join(options.work, f"latency_{corner}.log")
         if session.wait() != 0 or not os.path.isfile(table):
-            fail(f"the {corner} timing session failed, see {os.path.join(options.work, f'latency_{corner}.log')}")
+            fail(f"the {corner} timing session failed, see {log}")
+        found = re.findall(r"^clock clk period (\S+) ps$", open(log).read(), re.M)
+        if len(found) != 1:
+            fail(f"no period of clk in {log}")
+        periods[corner] = float(found[0])
         rows = []
         for row in csv.DictReader(open(table), delimiter="\t"):
             try:
@@ -106,14 +120,21 @@ def main():
 
     print(f"clock latency of clk on {options.layout}/final.v with final.spef, "
           f"insertion delay and skew from late arrivals, means and window from early and late")
+    # every corner reads the same constraints, so the one that differs most stands for all
+    timed = max(periods.values(), key=lambda period: abs(period - design_period))
+    print(period_line("clk", timed, options.design, design_period))
     missed = []
     for corner in CORNERS:
         missed += corner_table(corner, tables[corner])
     print(f"run time {time.time() - start:.0f} s")
     if missed:
         print("missed at SS: " + ", ".join(missed))
-    print("FAIL" if missed else "PASS")
-    sys.exit(1 if missed else 0)
+    failed = bool(missed)
+    if period_differs(timed, design_period):
+        print("the constraints time clk at a period other than the design file's")
+        failed = True
+    print("FAIL" if failed else "PASS")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

@@ -1,8 +1,11 @@
 source checks/layout_timing.tcl
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set design_file [expr {[info exists ::env(DESIGN_FILE)] ? $::env(DESIGN_FILE) : "design.json"}]
 
 if {[catch {
+    set design_period [exec python3 checks/design_period.py $design_file clk]
     read_layout SS $layout_dir
+    set period [get_property [get_clocks clk] period]
 
     # every loaded net has parasitics
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -54,6 +57,7 @@ dict for {pin slack} $slacks {
 }
 puts $worst_path
 puts "feedback path group at SS, $layout_dir/final.v with $layout_dir/final.spef"
+puts [format "clock clk period %.3f ps, design file %s %.3f ps" $period $design_file $design_period]
 puts [format "%-26s %s" "registers in the group" [llength $::feedback_registers]]
 set data_pins [llength [lsearch -all [dict keys $slacks] */D]]
 puts [format "%-26s %s (%s D, %s others)" "endpoint pins" [dict size $slacks] $data_pins [expr {[dict size $slacks] - $data_pins}]]
@@ -63,7 +67,11 @@ puts [format "%-26s %.1f ps" "total negative slack" $total_negative]
 puts [format "%-26s %s" "worst path from" $start_point]
 puts [format "%-26s %s" "worst path to" $end_point]
 puts [format "%-26s %s" "loaded nets without RC" $unannotated]
-if {$worst_slack < 0 || $unannotated > 0} {
+set period_differs [expr {abs($period - $design_period) > 0.001}]
+if {$period_differs} {
+    puts "the constraints time clk at a period other than the design file's"
+}
+if {$worst_slack < 0 || $unannotated > 0 || $period_differs} {
     puts FAIL
     exit 1
 }

@@ -11,6 +11,8 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
+from design_period import clock_period_ps, period_differs, period_line
+
 DESIGN = "cuckoo_reg"
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
@@ -46,6 +48,7 @@ FIGURES = {"input": [("setup", max), ("hold", max)], "output": [("clock to outpu
 class Check:
     def __init__(self):
         self.problems = []
+        self.periods = []
 
     def fail(self, message):
         self.problems.append(message)
@@ -336,7 +339,8 @@ def part_models(options, check, liberty):
             if os.path.exists(table):
                 os.remove(table)
             environment = {"KIND": kind, "CORNER": corner, "VIEWS_DIR": options.views, "WRAPPER": top,
-                           "SEQ_LIBERTY_DIR": liberty, "INPUT_SLEW": str(INPUT_SLEW_PS), "OUTPUT": table}
+                           "SEQ_LIBERTY_DIR": liberty, "INPUT_SLEW": str(INPUT_SLEW_PS),
+                           "CLOCK_PERIOD_PS": f"{options.design_period:.6f}", "OUTPUT": table}
             sessions.append((options.sta.split() + ["checks/views_model.tcl"], environment, table[:-3] + "log"))
             tables[kind, corner] = table
     statuses = run_sessions(sessions, options.threads)
@@ -348,6 +352,8 @@ def part_models(options, check, liberty):
             return None
         readings[key] = {"ports": {row[1]: (row[0], row[2], row[3]) for row in rows if row[0] in ("input", "output")},
                          "sram": any(row == ["sram", "1"] for row in rows)}
+        if not timed_period(check, f"the {key[0]} session at {key[1]}", rows):
+            return None
 
     lines = []
     header = f"  {'corner':<6} {'ports':<19} {'figure':<23} {'flat':>8} {'model':>8} {'largest difference':>19}  port"
@@ -382,6 +388,16 @@ def part_models(options, check, liberty):
                                f"{largest[0]:.1f} ps")
     with open(os.path.join(options.work, "models.txt"), "w") as output:
         output.write(header + "\n" + "\n".join(lines) + "\n")
+
+
+def timed_period(check, session, rows):
+    periods = [row[1] for row in rows if row[0] == "period" and len(row) == 2]
+    try:
+        check.periods.append(float(periods[0]))
+    except (IndexError, ValueError):
+        check.fail(f"{session} gave no period of clk")
+        return False
+    return True
 
 
 def part_timing(options, check, liberty):
@@ -435,6 +451,9 @@ def part_timing(options, check, liberty):
         for message in messages[:5]:
             check.fail(f"{mode} {corner}: reading {DESIGN}.{mode}.sdc: {message.strip()}")
         values = {row[0]: row[1:] for row in rows}
+        # shift mode runs clk at the scan clock's period
+        if mode == "func":
+            timed_period(check, f"{mode} {corner}", rows)
         if values.get("unannotated", ["-"])[0] != "0":
             check.fail(f"{mode} {corner}: {values.get('unannotated', ['no count'])[0]} drivers of loaded nets "
                        f"without parasitics")
@@ -461,6 +480,7 @@ def main():
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--layout", default="build/layout")
     parser.add_argument("--report", default="build/signoff/full/report.json")
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--work", default="build/checks/views")
     parser.add_argument("--router", default="", help="the router's command line, which runs a Tcl script")
     parser.add_argument("--sta", default="sta -no_splash -threads 1 -exit")
@@ -481,6 +501,10 @@ def main():
         check.fail(f"missing layout {os.path.join(options.layout, 'final.def')}")
     if "FLOW_HOME" not in os.environ:
         check.fail("FLOW_HOME is not set")
+    try:
+        options.design_period = clock_period_ps(options.design)
+    except ValueError as error:
+        check.fail(str(error))
     if check.problems:
         print("FAIL")
         sys.exit(1)
@@ -496,6 +520,12 @@ def main():
         part_models(options, check, liberty)
     if "timing" in parts:
         part_timing(options, check, liberty)
+
+    if check.periods:
+        timed = max(check.periods, key=lambda period: abs(period - options.design_period))
+        print(period_line("clk", timed, options.design, options.design_period))
+        if period_differs(timed, options.design_period):
+            check.fail("the views time clk at a period other than the design file's")
 
     left_out = [part for part in PARTS if part not in parts]
     if left_out:

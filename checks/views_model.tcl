@@ -23,7 +23,7 @@ if {$::env(KIND) eq "model"} {
 }
 
 # every port budget zero and counted from the clock pin, so that slack gives the block's own figures
-set period 1066.667
+set period $::env(CLOCK_PERIOD_PS)
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_propagated_clock [all_clocks]
@@ -45,6 +45,7 @@ proc worst_slack {side args} {
 }
 
 set output [open $::env(OUTPUT) w]
+puts $output "period\t[get_property [get_clocks clk] period]"
 foreach port [get_ports {trans_in_* refl_in_* fit_ready}] {
     set setup [worst_slack max -from $port]
     set hold [worst_slack min -from $port]

@@ -51,6 +51,7 @@ if {$found != $listed} {
     error "the parasitic annotation report lists $found of its $listed drivers"
 }
 puts $output "unannotated\t$unannotated\t$listed"
+puts $output "period\t[get_property [get_clocks clk] period]"
 
 # worst slack of each side, and whether its path passes an SRAM, whose view is typical only
 foreach side {max min} {

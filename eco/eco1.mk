@@ -88,7 +88,7 @@ eco-signoff: eco-views
 
 # the project's own checks of the ECO's layout
 eco-check-own:
-	$(MAKE) --no-print-directory -f checks/checks.mk BUILD_DIR=$(ECO_DIR) FOURSTATE_DESIGN=$(ECO_DIR)/design.json check-layout
+	$(MAKE) --no-print-directory -f checks/checks.mk BUILD_DIR=$(ECO_DIR) CHECK_DESIGN=$(ECO_DIR)/design.json check-layout
 
 # picture of the edit's area, with the new cells highlighted
 eco-picture: doc/images/eco1.png

@@ -29,6 +29,11 @@ STAMP_FILES_abstract = flow/settings.tcl flow/abstract.tcl
 STAMP_FILES_timing_model = flow/settings.tcl flow/views.tcl constraints/func.sdc
 STAMP_FILES_view_parasitics = flow/settings.tcl flow/views_parasitics.tcl
 STAMP_FILES_view_constraints = flow/settings.tcl flow/views_constraints.tcl
+# both read constraints/func.sdc, whose core clock period CORE_PERIOD_PS can set, so a build folder's models
+# and constraints are made again when its period changes
+VIEW_PERIOD = $(if $(CORE_PERIOD_PS),core clock period $(CORE_PERIOD_PS) ps)
+STAMP_VALUES_timing_model = $(VIEW_PERIOD)
+STAMP_VALUES_view_constraints = $(VIEW_PERIOD)
 
 .PHONY: views-commit
 # the platform has one set of extraction rules, so the SPEF of each RC corner is the same extraction
