@@ -169,9 +169,11 @@ function:
 
 # every landing: the RTL checks, the expected outputs against a fresh run of their generator, the flow through
 # global placement with its own checks, the equivalence of its netlist with the RTL, the early sign-off of the
-# placed design, the expected failures of the floorplan check and the regeneration check, and the RTL checks of
-# ECO 1's patched copy
-ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad eco-function
+# placed design, the expected failures of the floorplan check and the regeneration check, the RTL checks of
+# ECO 1's patched copy, and the sign-off of that copy's RTL and bench at the 1.0 GHz grade's clk period with
+# its runs at more cfg_clk phases and their expected failure
+ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad eco-function grade-function \
+    grade-phases grade-phases-bad
 
 # outside CI: the whole flow to GDS, the full sign-off and the project's own checks, first of release 1.0 and
 # then of ECO 1 on its routed database
@@ -185,4 +187,5 @@ signoff: gds
 check-own check-cases check-cases-bad: eco-sources
 
 include eco/eco1.mk
+include grade/grade.mk
 include checks/checks.mk
