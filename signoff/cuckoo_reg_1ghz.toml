@@ -49,3 +49,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[rebuilt]]
+committed = "views/1.2/cuckoo_reg.lef"
+built = "build/grade/views/cuckoo_reg.lef"
+
+[[rebuilt]]
+committed = "views/1.2/cuckoo_reg_*.lib"
+built = "build/grade/views/cuckoo_reg_*.lib"
+
+# the start is the routed layout of release 1.1
+[frozen]
+start = "build/eco1/layout/final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the grade is a timing ECO on the routed database: threshold-voltage swaps of like footprint, new buffers in free sites, and their wires"
+
+# no start cell may move, and the rerouted nets are bounded
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# release 1.1's layout read as the grade's must fail setup at 1.000 ns
+[[fault]]
+name = "release_1_1_layout_at_1ghz"
+build = "cp build/eco1/layout/final.def build/grade/layout/final.def && cp build/eco1/layout/final.gds build/grade/layout/final.gds"
+needs = ["build/eco1/layout/final.def", "build/eco1/layout/final.gds"]
+fails = "slack"
