@@ -175,13 +175,17 @@ function:
 ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad eco-function grade-function \
     grade-phases grade-phases-bad
 
-# outside CI: the whole flow to GDS, the full sign-off and the project's own checks, first of release 1.0 and
-# then of ECO 1 on its routed database
+# outside CI: the whole flow to GDS, the full sign-off and the project's own checks, first of release 1.0,
+# then of ECO 1 on its routed database, then of the 1.0 GHz grade on ECO 1's, with the expected failure of
+# the grade's routed-timing gate
 signoff: gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
 	$(MAKE) check-own
 	$(MAKE) eco-signoff
 	$(MAKE) eco-check-own
+	$(MAKE) grade-signoff
+	$(MAKE) grade-check-own
+	$(MAKE) grade-route-check-bad
 
 # the expected outputs of the patched copy are regenerated with the copy's own generator
 check-own check-cases check-cases-bad: eco-sources

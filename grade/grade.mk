@@ -65,18 +65,17 @@ $(GRADE_LAYOUT)/route.odb: $(GRADE_LAYOUT)/hold_shift.odb $(call stamp,grade_rou
 # the routed layout before fill: setup at least 0 and hold at least +5 ps in both modes at SS, TT and FF,
 # and the clock check; a miss sends the ECO back to the swaps or the hold repair
 GRADE_CHECK = $(GRADE_LAYOUT)/route_check
-$(GRADE_LAYOUT)/route_check.ok: $(GRADE_LAYOUT)/route.odb
-	@rm -f $@
+# both modes at SS, TT and FF, one session a mode, on the final.v and final.spef of a folder
+define grade_timing
 	for mode in func shift; do \
-	    TIMING_MODE=$$mode TIMING_NETLIST=$(GRADE_CHECK)/final.v TIMING_SPEF=$(GRADE_CHECK)/final.spef \
-	    TIMING_REPORT=$(GRADE_CHECK)/timing_$$mode.rpt $(GRADE_ENV) $(GRADE_STA) grade/timing.tcl \
-	    > $(GRADE_CHECK)/timing_$$mode.log 2>&1 & \
+	    TIMING_MODE=$$mode TIMING_NETLIST=$(1)/final.v TIMING_SPEF=$(1)/final.spef TIMING_REPORT=$(1)/timing_$$mode.rpt \
+	    $(GRADE_ENV) $(GRADE_STA) grade/timing.tcl > $(1)/timing_$$mode.log 2>&1 & \
 	done; wait
-	cat $(GRADE_CHECK)/timing_func.rpt $(GRADE_CHECK)/timing_shift.rpt | grep -v "^  short"
-	test "$$(grep -c -E '^(func|shift) (SS|TT|FF) setup ' $(GRADE_CHECK)/timing_func.rpt $(GRADE_CHECK)/timing_shift.rpt | \
-	    awk -F: '{ total += $$2 } END { print total }')" -eq 6
-	! grep -E '^(func|shift) (SS|TT|FF) setup (-[0-9.]+ ps|[0-9.]+ ps, [1-9][0-9]* failing)|; hold (-|[0-4]\.)|[1-9][0-9]* below' \
-	    $(GRADE_CHECK)/timing_func.rpt $(GRADE_CHECK)/timing_shift.rpt
+endef
+$(GRADE_LAYOUT)/route_check.ok: $(GRADE_LAYOUT)/route.odb grade/timing_gate.py
+	@rm -f $@
+	$(call grade_timing,$(GRADE_CHECK))
+	python3 grade/timing_gate.py $(GRADE_CHECK)/timing_func.rpt $(GRADE_CHECK)/timing_shift.rpt
 	$(GRADE_ENV) python3 checks/clock_report.py --layout $(GRADE_CHECK) --work $(GRADE_CHECK)/clock_report \
 	    --design $(GRADE_DIR)/design.json > $(GRADE_CHECK)/clock_report.txt || (cat $(GRADE_CHECK)/clock_report.txt; exit 1)
 	@tail -3 $(GRADE_CHECK)/clock_report.txt
@@ -110,3 +109,16 @@ grade-signoff: grade-views $(GRADE_DIR)/design.json
 grade-check-own:
 	$(MAKE) --no-print-directory -f checks/checks.mk BUILD_DIR=$(GRADE_DIR) CHECK_DESIGN=$(GRADE_DIR)/design.json \
 	    CORE_PERIOD_PS=$(GRADE_PERIOD_PS) check-layout
+
+# expected failure: the routed layout of release 1.1 at 1.000 ns misses setup at SS in the gate
+.PHONY: grade-route-check-bad
+grade-route-check-bad: grade/timing_gate.py $(VIEW_SEQ_LIBERTY)
+	@mkdir -p $(GRADE_DIR)/route_check_bad
+	ln -sf $(abspath $(ECO_LAYOUT)/final.v) $(GRADE_DIR)/route_check_bad/final.v
+	ln -sf $(abspath $(ECO_LAYOUT)/final.spef) $(GRADE_DIR)/route_check_bad/final.spef
+	$(call grade_timing,$(GRADE_DIR)/route_check_bad)
+	python3 grade/timing_gate.py $(GRADE_DIR)/route_check_bad/timing_func.rpt $(GRADE_DIR)/route_check_bad/timing_shift.rpt \
+	    > $(GRADE_DIR)/route_check_bad/gate.txt; test $$? -eq 1
+	grep -E "^func +SS +-[0-9.]+ .* miss$$" $(GRADE_DIR)/route_check_bad/gate.txt
+	tail -1 $(GRADE_DIR)/route_check_bad/gate.txt | grep -qx FAIL
+	@echo "the routed-timing gate failed on release 1.1's layout at 1.000 ns, as expected"

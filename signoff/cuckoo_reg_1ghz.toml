@@ -69,6 +69,12 @@ reason = "the grade is a timing ECO on the routed database: threshold-voltage sw
 figure = "cells_moved"
 max = 0
 
+# the first full trial of the grade (run grade-signoff-1) rerouted 38 nets: the 9 new nets of the split
+# buffers, the 9 start nets whose loads moved behind them, and 20 neighbours that the router moved
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
 # release 1.1's layout read as the grade's must fail setup at 1.000 ns
 [[fault]]
 name = "release_1_1_layout_at_1ghz"
