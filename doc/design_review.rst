@@ -259,3 +259,100 @@ finding. Runs of the patched bench are named by their plusargs without the
        ``test=port_reset`` (``cfg_rst_n`` during a ``FIT_OFFSET`` read), and
        the reads of ``FIT_SHEAR`` and ``FIT_LINE`` before any ``FIT_OFFSET``
        read in nine runs
+
+Speed grade review
+------------------
+
+The findings below concern the 1.0 GHz speed grade section of the plan
+(release 1.2) and the grade's ECO. Each row gives the case that would fail
+without the fix, the fix that the plan and the grade's scripts now carry, and
+the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The core period stood as a number in the constraints, and the
+       project's own checks timed whatever period the constraints gave
+       them. A stage or check that missed the new period would time the
+       grade at 1.066667 ns and pass without notice.
+     - serious
+     - The period is one variable, ``CORE_PERIOD_PS``, at 1,066.667 ps when
+       unset, which the grade sets to 1000 in its sign-off configuration,
+       ECO stages, own checks and views. The feedback group, the clock check
+       and the views' read-back print the period they timed and fail when it
+       differs from the design file's.
+     - ``make check-period-bad`` (each of the three checks fails on its
+       period line), and run rebuild-period (releases 1.0 and 1.1 rebuilt
+       after the change, with netlists, DEFs and views identical)
+   * - G2
+     - Each swap speeds a cell at every corner and takes hold slack from the
+       paths through it, and an SLVT capturing register takes it from the
+       paths that it starts. Swaps timed in ``func`` at SS alone could take
+       FF below the +7.0 ps of release 1.1, or break hold in ``shift``.
+     - serious
+     - Hold is timed in both modes at SS, TT and FF after every round of
+       swaps, one session a mode. Cells with less than 20 ps of hold slack
+       through them are swapped last, and a capturing register only where
+       the paths it starts keep 12 ps. Hold is repaired in each mode where
+       an endpoint lies below +5 ps.
+     - the rounds of ``grade/swap.tcl`` and ``grade/hold.tcl``, with their
+       figures in the grade's run record, and the full sign-off of run
+       grade-signoff-1
+   * - G3
+     - The swaps and the hold repair are timed on the extraction of release
+       1.1. The wires of the new buffers and of the split nets, and any
+       neighbouring wire or clock net that the ECO route moves, would first
+       be seen by sign-off, on a filled layout that had to be opened again.
+     - serious
+     - After the ECO route the layout is extracted and timed in both modes
+       at SS, TT and FF (setup at least 0, hold at least +5 ps), and the
+       clock check runs, all before fill. The rerouted nets are listed with
+       the clock nets among them.
+     - the ``route_check`` gate of ``grade/grade.mk``, and the list of
+       rerouted clock nets (``grade/rerouted_nets.py``) in the grade's run
+       record
+   * - G4
+     - The kit's ``HB`` delay cells, the usual choice for hold repair, are
+       among the barred ``*xp*`` cells. Sizing a cell up to a larger
+       footprint would move its neighbours in a layout whose placement is
+       frozen.
+     - minor
+     - Split buffers are ``BUFx2_ASAP7_75t_SL``, and hold repair inserts
+       buffers of the allowed cells only. Both are placed in free sites with
+       every start cell held. Sizing keeps each cell's footprint, and an
+       SLVT twin has the footprint and pin shapes of its LVT cell.
+     - the cell lists of the swap and hold stages in the grade's run record
+       (``BUFx2``-class buffers of the allowed list, no cell resized to
+       another footprint), and the goal
+       ``cells_moved`` = 0 of ``signoff/cuckoo_reg_1ghz.toml`` with logic
+       and placement frozen
+   * - G5
+     - SLVT cells leak about ten times as much as LVT at TT, and the power
+       that scales with the clock rises by 6.7%. The IR drop of release 1.1
+       (1.40% of VDD against 2%) could not be carried over to the grade.
+     - minor
+     - The SLVT share stays within 28%, which keeps the added leakage near
+       0.1 mW. The plan gives the expected power (4 to 7% above 1.1) and
+       IR drop (near 1.5%), and both are measured on the grade's layout.
+     - power at TT and IR drop of release 1.1 and of the grade side by side
+       in the grade's run record
+   * - G6
+     - At 1.000 ns ``cfg_clk`` is exactly five ``clk`` periods, so each
+       testbench run meets the register-port crossings at one phase, which
+       its seed fixes. The 12 runs that the testbench check takes would
+       leave most phases of the crossings unrun.
+     - minor
+     - ``make grade-phases`` runs the seven register-port tests at 16 phases
+       spread over the ``clk`` period. The ``fit_queue`` run at phase 0 is
+       a listed miss, because no aimed read can be placed when the edges
+       coincide, and it must fail with its listed mismatches and no other.
+     - ``make grade-phases``, with the phase table and the listed miss in
+       the grade's run record, and ``make grade-phases-bad`` (the runs of
+       ``registers`` against the 1.0 expected outputs must fail)

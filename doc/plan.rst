@@ -437,3 +437,200 @@ SRAMs (which picks up their M4 supply pins), M6 and M7 straps, and an M8 and M9
 mesh. The block's supply pins are its M9 straps, fed by the top level. Signals
 and clocks route on M2 to M7. Static IR drop stays within 2% on each rail with
 3.5 mW for each SRAM.
+
+1.0 GHz speed grade
+-------------------
+
+Release 1.2 is a speed grade of release 1.1. It keeps the function, ports,
+pins and outline of 1.1 and runs the core clock at 1.000 ns, which is
+8.0 Gpixel/s per channel at eight pixels per cycle. The grade is a timing ECO
+on the routed 1.1 database, and every limit of the block holds with the core
+clock period as the only change. The latency stays at ``L`` = 312 cycles
+(312 ns at the grade's clock) against the limit of 320 cycles.
+
+Clocks
+~~~~~~
+
+Only the ``clk`` period changes. ``cfg_clk`` stays at 5 ns, both clocks run
+at 10 ns in ``shift``, and the uncertainty (32 ps for setup, 8 ps for hold)
+and the on-chip variation (5% on cells and wires, 10% on the SRAM) are those
+of the block. The clock tree keeps its limits at SS: insertion delay at most
+350 ps, skew within 80 ps, and the shared latency of a 310 ps mean with every
+pixel-port register between 270 and 350 ps. The crossings of the register
+port, the reset pins and the scan inputs are bounded to one core period, so
+their bound follows the period to 1,000 ps.
+
+A hold check compares two paths launched by the same clock edge, and the
+crossings have no hold check. Hold therefore does not depend on the period,
+and release 1.1 keeps +21.2 ps at SS, +11.4 ps at TT and +7.0 ps at FF in
+``func`` (run eco1-signoff-4) at either period.
+
+Register-to-register budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between two ``SDFHx1_ASAP7_75t_L`` flops at SS has the following
+budget. Clock-to-Q and setup time are the kit's values at 40 ps slew and
+5.76 fF load, and the late derate of 5% applies to clock-to-Q and to every
+cell and wire of the path. The derate of the part of the clock tree that the
+two flops do not share comes on top.
+
+=========================================== ============ ============
+item (ps)                                   1,066.667 ps 1,000 ps
+=========================================== ============ ============
+period                                      1,066.7      1,000.0
+setup uncertainty                           32.0         32.0
+clock-to-Q (94.3) with the late derate      99.0         99.0
+setup time                                  25.0         25.0
+left for logic and wires, derated           910.7        844.0
+left for logic and wires, before the derate 867.3        803.8
+=========================================== ============ ============
+
+The grade takes 63.5 ps (7.3%) from the logic of every register-to-register
+path.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets keep their absolute values, because the sensor receiver and
+the comparator keep their clock-to-output and setup times. They count from
+the mean register latency of the port's clock, as in release 1.1. The time
+left inside the block is the period less the budget, from which the
+uncertainty, the register's own clock-to-Q or setup time and its distance
+from the mean latency are still taken.
+
+=============================== ============ =========== ============ ============
+ports                           budget (ps)  clock       inside at    inside at
+                                                         1,066.667 ps 1,000 ps
+=============================== ============ =========== ============ ============
+``trans_in_*``, ``refl_in_*``   430          ``clk``     636.7        570.0
+``trans_out_*``, ``refl_out_*`` 480          ``clk``     586.7        520.0
+``fit_*``                       590          ``clk``     476.7        410.0
+``cfg_*``                       2,500        ``cfg_clk`` 2,500.0      2,500.0
+=============================== ============ =========== ============ ============
+
+The fit record port leaves the least time inside the block. Its ``fit_ready``
+input reaches the fit queue and the register file's drop count.
+
+Register-port phases
+~~~~~~~~~~~~~~~~~~~~
+
+At 1.066667 ns ``cfg_clk`` is 75/16 ``clk`` periods, so the ``cfg_clk`` edges
+of one testbench run fall at 16 phases of the ``clk`` cycle, 66.7 ps apart,
+within 16 ``cfg_clk`` cycles. At 1.000 ns ``cfg_clk`` is exactly five ``clk``
+periods, and a run meets the register-port crossings at one phase only, which
+its seed sets. The hardware does not depend on the phase, because every
+crossing passes a synchronizer, but a testbench run covers one phase.
+
+The grade's design file is that of release 1.1 with ``clk`` at 1.0 ns and
+``+period_ns=1.0`` on each of its 12 runs, which is the most that the
+testbench check of sign-off takes. ``make grade-phases`` therefore runs the
+seven register-port tests (``registers``, ``port_reset``, ``core_reset``,
+``configuration``, ``fit_queue``, ``workload`` and ``p_bound``) at 16 phases
+spread evenly over the ``clk`` period, at most 63 ps apart, each with the
+expected outputs of its sign-off run. The ``fit_queue`` run at phase 0 is a
+listed miss. When the ``cfg_clk`` edges fall on ``clk`` edges the testbench
+takes every access cycle as uncertain by one cycle and aims no ``FIT_OFFSET``
+read at a record edge. That run must fail with its three listed mismatches
+and no other.
+
+Cells and power
+~~~~~~~~~~~~~~~
+
+At SS the kit's SLVT cells are 15 to 20% faster than their LVT twins
+(``NAND2x1`` 41.8 ps against 49.0 ps at 40 ps slew and 5.76 fF load). The
+twins share footprint and pin shapes, so a swap moves no cell and no wire.
+At TT an SLVT cell leaks about ten times as much as an LVT one (``INVx2``
+about 10 nW against 1.0 nW).
+
+SLVT cells may make up at most 28% of the standard cells, with fill, tap and
+decap cells left out. Release 1.1 uses 3.5% (2,076 of 58,961 cells, from
+the project's SLVT check on the layout of commit 7ef6afd), which leaves room
+for about 14,400 swaps. Even that many swaps add only about 0.1 mW of leakage
+at TT.
+
+The power that scales with the clock rises by the period ratio (6.7%). In
+the 60.2 mW of release 1.1 at TT (run eco1-signoff-4) that is every part but
+the 0.86 mW of leakage and the 21.0 mW stated for the SRAMs in the sign-off
+configuration.
+
+======================================= ========== =========== ===========
+part (mW)                               1.1        scaling     grade
+======================================= ========== =========== ===========
+clock-scaled cells and SRAM views       38.3       x 1.0667    40.9
+SRAMs, stated                           21.0       none        21.0
+leakage                                 0.86       + 0.1       0.96
+total                                   60.2                   62.9
+======================================= ========== =========== ===========
+
+The grade is expected at about 4.5% above release 1.1, and at about 7% if the
+stated SRAM power is taken to scale with the clock as well. The static IR
+drop scales with the current and is expected near 1.5% against the 2% limit.
+
+The period variable
+~~~~~~~~~~~~~~~~~~~
+
+The core clock period is the variable ``CORE_PERIOD_PS`` of the functional
+constraints, in ps, and it is 1,066.667 when it is not set. Releases 1.0 and
+1.1 leave it unset. The grade sets it to 1000 in its sign-off configuration
+(the ``func`` mode's variables), in its ECO stages, in its own checks and in
+the writing of its views. The ``clk`` clock and the one-period bounds are
+derived from it, and nothing else in the constraints changes with it. The
+feedback group timing, the clock check and the views' read-back print the
+``clk`` period that they timed and fail when it differs from the design
+file's.
+
+ECO order
+~~~~~~~~~
+
+The ECO starts from the routed 1.1 database and its extraction. Every start
+cell keeps its place, and the new cells go into free sites.
+
+1. Swaps (``grade/swap.tcl``). Setup is timed in ``func`` at SS on the
+   router's extraction, and every path under +8 ps is taken. The target
+   lies above zero to cover the difference between the router's extraction
+   and that of sign-off and the load that the hold buffers will add. On each
+   path the LVT cells that have an SLVT twin are swapped in order of
+   delay, greatest first, until the path's shortfall is made up at an
+   assumed gain of 15% of each cell's delay. Cells with less than 20 ps of
+   hold slack through them are taken after all others, and the launching
+   register only where the other cells cannot close the path. A round takes
+   every path at once, and at most eight rounds are run. After each round
+   the SLVT share is reported, the stage stops with an error above 28%,
+   and hold is timed in both modes at SS, TT and FF, one session a mode.
+2. Capturing registers and split nets (``grade/swap.tcl``). Some paths
+   cannot gain from swaps because their cells are all SLVT already, for
+   example the resampler paths from ``lane_shear`` to ``lane_fraction`` in
+   1.1. On such a path the capturing register takes its SLVT twin where the
+   paths that it starts keep at least 12 ps of hold slack. Otherwise the net
+   of the path with the most loads is split, and its loads with at least
+   25 ps of setup slack are moved behind a new ``BUFx2_ASAP7_75t_SL`` at
+   their centre, which is legalized into a free site with every other cell
+   held. The stage fails if setup at SS is still negative.
+3. Hold repair (``grade/hold.tcl``), in ``func`` and then in ``shift``, one
+   session a mode, because a second constraint file would inherit the ports
+   of the first. Repair is run only where an endpoint lies below +5 ps at
+   SS, TT or FF. It inserts buffers of the allowed cells in free sites and
+   sizes only to cells of the same footprint. The kit's ``HB`` delay cells
+   are ``*xp*`` cells and are barred, as in the rest of the flow.
+4. ECO route (``grade/route.tcl``) of the new pins and nets. A route that
+   stops on the pins of a net that the ECO never touched is taken up again
+   with that net's wires removed, at most three times, as in ECO 1. The
+   routed layout is then extracted.
+5. Timing gate (``route_check`` in ``grade/grade.mk``), before fill. Both
+   modes are timed at SS, TT and FF on the routed extraction, and each of
+   the six must have setup of at least 0 with no failing endpoint and hold
+   of at least +5 ps with no endpoint below it. The clock check follows on
+   the routed layout. A miss sends the ECO back to the swaps or the hold
+   repair.
+6. Finish (``grade/finish.tcl``). The fill is laid under the prefix
+   ``GRADE_FILLER_``, so that no start cell is seen to move, and the layout
+   files and the final extraction are written. The nets that the ECO
+   rerouted are listed against the 1.1 DEF (``grade/rerouted_nets.py``),
+   with the clock nets among them named.
+
+The grade's sign-off configuration, ``signoff/cuckoo_reg_1ghz.toml``, takes
+the locked limits of the grade and freezes ports, logic, clock tree,
+placement, pins, pin order and outline from the routed 1.1 DEF, with the goal
+of no moved cell. Its fault reads the 1.1 layout as the grade's and must fail
+the slack check. The abstract and the timing models of release 1.2 are kept
+in ``views/1.2``, and sign-off compares them with the rebuilt ones.
