@@ -418,3 +418,40 @@ estimates:
   each SRAM, and the IR drop that was fed with it.
 * the GDS, its design-rule run and its trace of metal to pins, where each
   SRAM is an empty cell taken as its LEF pins.
+
+1.0 GHz grade (release 1.2)
+---------------------------
+
+Release 1.2 is the same block with ``clk`` at 1.000 ns. Its outline, pins,
+supplies, resets, scan chains and abstract are those of release 1.1 above,
+and the abstract in ``views/1.2`` is identical to those of 1.0 and 1.1. The
+ports keep the budgets of the table in Clocks and latency as absolute times,
+so at 1.000 ns a pixel input leaves 570 ps inside the block, a pixel output
+520 ps and the fit record 410 ps. The register port, its 5 ns clock and the
+scan shift at 10 ns are unchanged.
+
+The grade's timing models in ``views/1.2`` are written from the grade's
+layout with the core period at 1,000 ps (their arcs do not depend on the
+period), and its standalone ``func`` constraints carry that period.
+Only ``clk`` changes: a chip that takes the grade must time ``clk`` at
+1.000 ns, and a chip at 937.5 MHz takes the views of release 1.1.
+
+======================================== ============================ =================
+figure                                   grade                        run
+======================================== ============================ =================
+setup, ``func`` SS                       +6.0 ps                      grade-signoff-1
+hold, ``func`` and ``shift`` at FF       +6.9 ps                      grade-signoff-1
+worst insertion delay at SS              338.1 ps                     ``make grade-check-own``
+skew at SS                               19.5 ps                      ``make grade-check-own``
+mean register latency at SS              308.2 ps                     ``make grade-check-own``
+pixel-port registers at SS               280.5 to 331.2 ps            ``make grade-check-own``
+power on the workload at TT              62.7 mW                      grade-signoff-1
+static IR drop, VDD and VSS              1.48% and 1.41%              grade-signoff-1
+======================================== ============================ =================
+
+The views' read-back on the grade's layout, timed at 1.000 ns, put the
+hand-off netlist, SPEF and constraints within 0.37 ps of sign-off's worst
+slack in every mode and corner (``make grade-check-own`` on the layout of run
+grade-signoff-1). The clock latency that a chip top balances to is that of
+release 1.1 to within 0.1 ps, because the ECO swapped no clock-tree cell and
+rerouted one clock leaf net.
