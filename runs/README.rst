@@ -41,6 +41,12 @@ eco1-signoff-4      7ef6afd   ECO, signed off  +39.5      0         +7.0      0 
 release-1.1         127cce7   clean clone,     +39.5      0         +7.0      0         0      9,329 cells  ``release-1.1.rst``
                               both signed off,
                               release bars
+rebuild-period      e05fe97   clean clone,     n/a        n/a       n/a       n/a       n/a    9,329 cells  ``rebuild-period.rst``
+                              both views
+grade-trial-1       n/a       grade, routed    +2.2       0         +10.1     0         n/a    n/a          ``grade.rst``
+grade-signoff-1     78c039f   grade, signoff   +6.0       0         +6.9      0         0      9,330 cells  ``grade.rst``
+grade-record        e0124c0   grade, record    +6.0       0         +6.9      0         0      9,330 cells  ``grade.rst``
+                              written
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
@@ -54,3 +60,8 @@ The eco1 runs are sign-offs of ECO 1's layout under
 the first builds of the ECO. The two eco1-leaves runs are trials of the clock
 leaves on the edit of commit b5b0360 with its clock groups changed as
 ``eco1.rst`` says, routed and repaired, with the router's own figures.
+The grade runs are at 1.000 ns under ``signoff/cuckoo_reg_1ghz.toml``;
+grade-trial-1 is the ECO's own gate on the routed layout of the trial whose
+hold repair padded 176 buffers, with the router's figures, on the stages as
+they stood before commit 78c039f, which made the repair run only below the
+margin.

@@ -187,7 +187,8 @@ Trials and what failed
   starts at a register's output has no point for the clock pin, so the
   stage list began one cell late. The stage now counts that output as a
   stage of no delay.
-- Trial grade-trial-1 ran hold repair although no endpoint was below
+- Trial grade-trial-1 (its routed gate read +2.2 ps of setup and +10.1 ps
+  of hold at FF) ran hold repair although no endpoint was below
   +5 ps, and the repair added 176 buffers (163 in ``func``, 13 in
   ``shift``) to pad hold that already met the margin. The repair now runs
   only where an endpoint is below the margin, and the grade has no hold

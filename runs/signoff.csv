@@ -15,6 +15,22 @@ cuckoo_reg,setup_slack_ns,0.039498
 cuckoo_reg,synth_cells,47350
 cuckoo_reg,timed_endpoints,49255
 cuckoo_reg,wire_length_um,457024
+cuckoo_reg-1ghz,bench_cycles,5904
+cuckoo_reg-1ghz,bench_latency_cycles,312
+cuckoo_reg-1ghz,bench_pixels_per_cycle,8
+cuckoo_reg-1ghz,cell_area_um2,9330.11
+cuckoo_reg-1ghz,core_area_um2,30815.8
+cuckoo_reg-1ghz,die_area_um2,32393.3
+cuckoo_reg-1ghz,excepted_endpoints,990
+cuckoo_reg-1ghz,exceptions,16
+cuckoo_reg-1ghz,hold_slack_ns,0.0069
+cuckoo_reg-1ghz,max_delays_ns,11
+cuckoo_reg-1ghz,period_ns,1
+cuckoo_reg-1ghz,power_mw,62.6994
+cuckoo_reg-1ghz,setup_slack_ns,0.005992
+cuckoo_reg-1ghz,synth_cells,47330
+cuckoo_reg-1ghz,timed_endpoints,49639
+cuckoo_reg-1ghz,wire_length_um,460111
 cuckoo_reg-eco1,bench_cycles,5904
 cuckoo_reg-eco1,bench_latency_cycles,312
 cuckoo_reg-eco1,bench_pixels_per_cycle,8
