@@ -122,3 +122,12 @@ grade-route-check-bad: grade/timing_gate.py $(VIEW_SEQ_LIBERTY)
 	grep -E "^func +SS +-[0-9.]+ .* miss$$" $(GRADE_DIR)/route_check_bad/gate.txt
 	tail -1 $(GRADE_DIR)/route_check_bad/gate.txt | grep -qx FAIL
 	@echo "the routed-timing gate failed on release 1.1's layout at 1.000 ns, as expected"
+
+# picture of the die with the swapped cells and the split buffers highlighted
+.PHONY: grade-picture
+grade-picture: doc/images/grade.png
+doc/images/grade.png: $(GRADE_LAYOUT)/final.odb grade/picture.tcl
+	@rm -f $@
+	PICTURE_DEF=$(GRADE_LAYOUT)/final.def PICTURE_SWAPS=$(GRADE_LAYOUT)/swapped_cells.txt PICTURE_SMALL=$@ \
+	    $(DRAW) grade/picture.tcl > $(GRADE_DIR)/picture.log 2>&1 || (tail -20 $(GRADE_DIR)/picture.log; exit 1)
+	@test -s $@ || (tail -20 $(GRADE_DIR)/picture.log; exit 1)

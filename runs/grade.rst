@@ -80,7 +80,7 @@ net                     loads moved             buffer
 ``net3404``             5 of 6                  ``split_buffer11702``
 ======================= ======================= =======================
 
-In all, 79 cells took their SLVT twin (``build/grade/layout/swapped_cells.txt``)
+``doc/images/grade.png`` shows where they lie. In all, 79 cells took their SLVT twin (``build/grade/layout/swapped_cells.txt``)
 and 9 buffers were added. No cell was resized to another footprint. No path
 was left that needed a larger cell in place, so none was made. The stage
 ended at +2.5 ps at SS with the new nets unextracted.
