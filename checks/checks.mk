@@ -230,4 +230,4 @@ check-period-bad:
 	grep -qE "$(PERIOD_FAILURE)" $(CHECK_WORK)/bad/period_views.txt
 	grep -qx "1 problems" $(CHECK_WORK)/bad/period_views.txt
 	tail -1 $(CHECK_WORK)/bad/period_views.txt | grep -qx FAIL
-	@echo "feedback timing, clock report and views check failed on a design file whose clk period is one sixteenth short of the constraints', as expected"
+	@echo "feedback timing, clock report and views check failed on a design file whose clk period is one sixteenth short of the constrained period, as expected"
