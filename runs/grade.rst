@@ -33,6 +33,21 @@ its worst path in a separate session (``grade/timing.tcl``) reads::
     func TT setup 95.7 ps, 0 failing; hold 11.8 ps, 0 below +5 ps
     func FF setup 158.1 ps, 0 failing; hold 7.3 ps, 0 below +5 ps
 
+The worst path in the swap stage's own session (three corners loaded) runs
+through 24 cells of the resampler's product, 14 of them LVT full adders and
+6 SLVT inverters::
+
+    Startpoint: u_image.u_resampler.diff_fraction[3][1]$_DFF_P_
+    Endpoint: u_image.u_resampler.product_low[3][20]$_DFF_P_
+                          332.4  332.4   clock network delay (propagated)
+         3    1.8   35.1   71.7  404.1 v u_image.u_resampler.diff_fraction[3][1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                    11.6    0.0 1303.2 ^ u_image.u_resampler.product_low[3][20]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                          288.0 1288.0   clock network delay (propagated)
+                          -32.0 1256.0   clock uncertainty
+                           36.9 1292.9   clock reconvergence pessimism
+                          -22.2 1270.7   library setup time
+                                 -32.6   slack (VIOLATED)
+
 The views' read-back of release 1.1 timed at 1.000 ns gave -27.2 ps at SS
 flat, so sign-off would have read the 1.1 layout some 5 ps better than the
 ECO's timing does. The fault ``release_1_1_layout_at_1ghz`` of the grade's
