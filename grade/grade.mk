@@ -72,7 +72,7 @@ define grade_timing
 	    $(GRADE_ENV) $(GRADE_STA) grade/timing.tcl > $(1)/timing_$$mode.log 2>&1 & \
 	done; wait
 endef
-$(GRADE_LAYOUT)/route_check.ok: $(GRADE_LAYOUT)/route.odb grade/timing_gate.py
+$(GRADE_LAYOUT)/route_check.ok: $(GRADE_LAYOUT)/route.odb grade/timing_gate.py $(GRADE_DIR)/design.json
 	@rm -f $@
 	$(call grade_timing,$(GRADE_CHECK))
 	python3 grade/timing_gate.py $(GRADE_CHECK)/timing_func.rpt $(GRADE_CHECK)/timing_shift.rpt
