@@ -47,6 +47,9 @@ grade-trial-1       n/a       grade, routed    +2.2       0         +10.1     0 
 grade-signoff-1     78c039f   grade, signoff   +6.0       0         +6.9      0         0      9,330 cells  ``grade.rst``
 grade-record        e0124c0   grade, record    +6.0       0         +6.9      0         0      9,330 cells  ``grade.rst``
                               written
+release-1.2         7f2a6f4   clean clone,     +6.0       0         +6.9      0         0      9,330 cells  ``release-1.2.rst``
+                              three signed off,
+                              release bars
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
