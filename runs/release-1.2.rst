@@ -83,8 +83,8 @@ clean-clone build took 20 minutes::
 
 ``record`` passed with its 18 figures within 2% of ``runs/signoff.csv``, and
 the fault ``release_1_1_layout_at_1ghz`` failed ``slack``, as it must. The
-one row of ``signoff/pending`` (the solver saturation flag) is not reached,
-since the mutant check passes.
+one row of ``signoff/pending`` (the solver saturation flag) lists no check
+that failed here: ``mutants`` passed, with the survivors of 1.1.
 
 Other checks
 ------------
