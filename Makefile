@@ -10,6 +10,11 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 LAYOUT_DIR = $(BUILD_DIR)/layout
 STAMP_DIR = $(BUILD_DIR)/stamps
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+# the netlist that the layout starts from, and the settings read over flow/settings.tcl, for a derivative outline
+export LAYOUT_NETLIST ?= $(NETLIST)
+export LAYOUT_SETTINGS ?=
+LAYOUT_LIMITS ?= signoff/$(DESIGN).limits.toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 # synthesis and the equivalence check read one copy of the RTL, taken as synthesis starts
 RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
@@ -23,7 +28,7 @@ include flow/stamps.mk
 
 STAMP_FILES_rtl = $(RTL_FILES)
 STAMP_FILES_synthesis = $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc
-STAMP_FILES_common = $(FLOW_COMMON)
+STAMP_FILES_common = $(FLOW_COMMON) $(LAYOUT_SETTINGS)
 STAMP_FILES_floorplan = flow/floorplan.tcl
 STAMP_FILES_power_grid = flow/power_grid.tcl
 STAMP_FILES_scan_swap = flow/scan_swap.tcl
@@ -38,7 +43,7 @@ STAMP_FILES_route_shift_hold = flow/route_shift_hold.tcl $(FLOW_STEP_DIR)/routed
 STAMP_FILES_finish = flow/finish.tcl
 STAMP_FILES_gds_merge = flow/gds_merge.py
 STAMP_FILES_pictures = flow/settings.tcl flow/pictures.tcl
-STAMP_FILES_ci = flow/ci_checks.tcl tools/check_log.sh checks/floorplan_check.py flow/settings.tcl
+STAMP_FILES_ci = flow/ci_checks.tcl tools/check_log.sh checks/floorplan_check.py flow/settings.tcl $(LAYOUT_SETTINGS)
 
 # synthesis
 synth: $(NETLIST)
@@ -50,7 +55,7 @@ $(NETLIST): $(call stamp,rtl) $(call stamp,synthesis)
 	@cat $(SYNTH_DIR)/cells.rpt
 
 # layout stages, each from the database of the one before
-$(LAYOUT_DIR)/floorplan.odb: $(NETLIST) $(call stamp,common) $(call stamp,floorplan)
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $(call stamp,common) $(call stamp,floorplan)
 	@mkdir -p $(LAYOUT_DIR)
 	$(PNR) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1)
 	@grep "^floorplan:" $(LAYOUT_DIR)/floorplan.log
@@ -134,13 +139,13 @@ ci-flow: $(LAYOUT_DIR)/ci_checks.ok
 $(LAYOUT_DIR)/ci_checks.ok: $(LAYOUT_DIR)/global_place.odb $(call stamp,ci)
 	@rm -f $@
 	$(PNR) -log $(LAYOUT_DIR)/ci_checks.log flow/ci_checks.tcl > /dev/null || (grep -i "error\|fail" $(LAYOUT_DIR)/ci_checks.log; exit 1)
-	$(PNR_LOG_CHECK) $(SYNTH_DIR)/synth.log $(LAYOUT_DIR)/floorplan.log $(LAYOUT_DIR)/power_grid.log $(LAYOUT_DIR)/scan_swap.log \
+	$(PNR_LOG_CHECK) $(dir $(LAYOUT_NETLIST))synth.log $(LAYOUT_DIR)/floorplan.log $(LAYOUT_DIR)/power_grid.log $(LAYOUT_DIR)/scan_swap.log \
 	    $(LAYOUT_DIR)/global_place.log $(LAYOUT_DIR)/ci_checks.log
-	python3 checks/floorplan_check.py $(LAYOUT_DIR)/global_place.def
+	python3 checks/floorplan_check.py $(LAYOUT_DIR)/global_place.def --limits $(LAYOUT_LIMITS)
 	@touch $@
 
 floorplan-check: $(LAYOUT_DIR)/place.odb
-	python3 checks/floorplan_check.py $(LAYOUT_DIR)/place.def
+	python3 checks/floorplan_check.py $(LAYOUT_DIR)/place.def --limits $(LAYOUT_LIMITS)
 
 # expected failure: the check must reject a square core, an SRAM that does not face its channel,
 # a pixel input on the east edge and a chain that ends on a first synchronizer stage
@@ -157,11 +162,13 @@ floorplan-check-fails:
 	@echo "floorplan check failed on tests/cases/bad_floorplan.def as expected"
 
 # the last netlist of the checks above against the RTL
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_RTL ?= $(RTL_COPY)
 equivalence: $(LAYOUT_DIR)/global_place.odb
-	$(EQUIV) $(BUILD_DIR)/equivalence $(LAYOUT_DIR)/global_place.v $(SYNTH_DIR)/stages $(THREADS) $(EQUIV_BUDGET_S) $(RTL_COPY)
+	$(EQUIV) $(BUILD_DIR)/equivalence $(LAYOUT_DIR)/global_place.v $(EQUIV_STAGES) $(THREADS) $(EQUIV_BUDGET_S) $(EQUIV_RTL)
 
 early: $(LAYOUT_DIR)/ci_checks.ok
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/global_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/global_place.def
 
 # sign-off of the RTL and its bench: lock, design, bench, coverage and mutants
 function:
@@ -171,9 +178,10 @@ function:
 # global placement with its own checks, the equivalence of its netlist with the RTL, the early sign-off of the
 # placed design, the expected failures of the floorplan check and the regeneration check, the RTL checks of
 # ECO 1's patched copy, and the sign-off of that copy's RTL and bench at the 1.0 GHz grade's clk period with
-# its runs at more cfg_clk phases and their expected failure
+# its runs at more cfg_clk phases and their expected failure, and the compact derivative's locked limits, flow
+# through global placement, equivalence and early sign-off
 ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad eco-function grade-function \
-    grade-phases grade-phases-bad
+    grade-phases grade-phases-bad compact-ci
 
 # outside CI: the whole flow to GDS, the full sign-off and the project's own checks, first of release 1.0,
 # then of ECO 1 on its routed database, then of the 1.0 GHz grade on ECO 1's, with the expected failure of
@@ -192,4 +200,5 @@ check-own check-cases check-cases-bad: eco-sources
 
 include eco/eco1.mk
 include grade/grade.mk
+include compact/compact.mk
 include checks/checks.mk

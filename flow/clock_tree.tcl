@@ -34,10 +34,16 @@ set mean [mean_clock_arrival clk slow]
 set stage_delay 27.0
 set stages 0
 puts [format "clock tree: mean arrival %.1f ps without the latency chain" $mean]
-while {$stages < $clock_delay_stages_max && $mean + $stage_delay / 2 < $clock_mean_estimate_target} {
+# a layout whose chain was sized from its routed mean names its stages, from the clk pin to the tree
+if {[info exists clock_delay_chain]} {
+    set chain_masters [lreverse $clock_delay_chain]
+}
+while {[info exists chain_masters] ? $stages < [llength $chain_masters] :
+        $stages < $clock_delay_stages_max && $mean + $stage_delay / 2 < $clock_mean_estimate_target} {
     set net [$clock_port getNet]
     set tree_inputs [$net getITerms]
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] "clock_delay_buffer_$stages"]
+    set master [expr {[info exists chain_masters] ? [lindex $chain_masters $stages] : $clock_delay_buffer}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "clock_delay_buffer_$stages"]
     $buffer setLocation [expr {$x + $stages * $step}] $y
     $buffer setPlacementStatus PLACED
     set chain_net [odb::dbNet_create $block "clock_delay_$stages"]
@@ -53,7 +59,7 @@ while {$stages < $clock_delay_stages_max && $mean + $stage_delay / 2 < $clock_me
     set previous $mean
     set mean [mean_clock_arrival clk slow]
     set stage_delay [expr {$mean - $previous}]
-    puts [format "clock tree: mean arrival %.1f ps behind %d stages of %s" $mean $stages $clock_delay_buffer]
+    puts [format "clock tree: mean arrival %.1f ps behind %d stages, the last of %s" $mean $stages $master]
 }
 
 # leaf nets of the register tree that no clock gate lies behind

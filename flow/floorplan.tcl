@@ -25,7 +25,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+if {[info exists max_core_rows] && $core_rows > $max_core_rows} {
+    set core_rows $max_core_rows
+}
+set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
 if {[info exists frozen_core]} {
     lassign $frozen_core core_width core_height
@@ -49,10 +53,17 @@ set sram_width [expr {[[$db findMaster $sram_master] getWidth] / double($dbu)}]
 set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
 set pair_width [expr {2 * $sram_width + $sram_channel}]
 set pair_count [llength $sram_pairs]
-set gap [expr {($core_width - $pair_count * $pair_width) / ($pair_count + 1)}]
+# the free width is shared out between the gaps, west of the first pair to east of the last, evenly unless
+# the settings weight them
+if {![info exists sram_gap_weights]} {
+    set sram_gap_weights [lrepeat [expr {$pair_count + 1}] 1]
+}
+set weight_sum [tcl::mathop::+ {*}$sram_gap_weights]
+set free_width [expr {$core_width - $pair_count * $pair_width}]
 set y $core_margin
-set x [expr {$core_margin + $gap}]
-foreach pair $pairs {
+set x [expr {$core_margin + $free_width * [lindex $sram_gap_weights 0] / double($weight_sum)}]
+foreach pair $pairs gap_weight [lrange $sram_gap_weights 1 end] {
+    set gap [expr {$free_width * $gap_weight / double($weight_sum)}]
     lassign $pair west east
     set west_x [expr {round($x / $macro_grid) * $macro_grid}]
     set east_x [expr {round(($x + $sram_width + $sram_channel) / $macro_grid) * $macro_grid}]

@@ -1,7 +1,7 @@
 set design cuckoo_reg
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
-set netlist $build_dir/synth/cuckoo_reg.v
+set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$build_dir/synth/cuckoo_reg.v"}]
 set layout_dir $build_dir/layout
 set sdc_func constraints/func.sdc
 set sdc_shift constraints/shift.sdc
@@ -121,3 +121,8 @@ set hold_margin 10
 # after routing, hold is mended only where it fell under 5 ps, which is kept for flat timing at the chip level
 set routed_hold_margin 5
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
+
+# a derivative outline reads its own settings over these
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}
