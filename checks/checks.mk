@@ -14,7 +14,10 @@ CHECK_WORK = $(CHECK_BUILD)/checks
 CHECK_THREADS = 4
 CHECK_STA = sta -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) BUILD_DIR=$(CHECK_BUILD)
-FOURSTATE_NETLISTS = $(CHECK_BUILD)/synth/cuckoo_reg.v $(CHECK_LAYOUT)/final.v
+# the synthesized netlist of the layout, and the limits of its outline
+CHECK_NETLIST = $(CHECK_BUILD)/synth/cuckoo_reg.v
+CHECK_LIMITS = signoff/cuckoo_reg.limits.toml
+FOURSTATE_NETLISTS = $(CHECK_NETLIST) $(CHECK_LAYOUT)/final.v
 # the RTL of the four-state run and the clock periods that the timing checks must find in the constraints;
 # an ECO's checks name the patched copy's design file
 CHECK_DESIGN = design.json
@@ -30,7 +33,7 @@ OWN_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks c
 # the checks of a layout, which an ECO's layout gets too, with the floorplan and scan check of its final DEF
 LAYOUT_CHECKS = check-scan check-fourstate check-slvt check-feedback check-clocks check-pins check-views check-floorplan
 
-.PHONY: check-own check-own-bad check-layout check-floorplan check-period-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: check-own check-own-bad check-layout check-floorplan check-clocks-mean-bad check-period-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 # every check runs, and the target fails at the end if any of them did
 check-own:
@@ -42,7 +45,7 @@ check-layout:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
 
 check-floorplan:
-	python3 checks/floorplan_check.py $(CHECK_LAYOUT)/final.def --chains $(CHECK_LAYOUT)/scan_chains.txt
+	python3 checks/floorplan_check.py $(CHECK_LAYOUT)/final.def --chains $(CHECK_LAYOUT)/scan_chains.txt --limits $(CHECK_LIMITS)
 
 check-scan:
 	python3 checks/scan_shift.py --simulator "$(FOURSTATE_SIM)" --netlist $(CHECK_LAYOUT)/final.v \
@@ -53,7 +56,7 @@ check-fourstate:
 	    $(addprefix --netlist ,$(FOURSTATE_NETLISTS)) --work $(CHECK_WORK)/four_state --liberty $(CELL_LIBERTY)
 
 check-slvt:
-	python3 checks/slvt_share.py $(CHECK_BUILD)/synth/cuckoo_reg.v $(CHECK_LAYOUT)/final.def
+	python3 checks/slvt_share.py $(CHECK_NETLIST) $(CHECK_LAYOUT)/final.def
 
 check-feedback:
 	DESIGN_FILE=$(CHECK_DESIGN) LAYOUT_DIR=$(CHECK_LAYOUT) $(CHECK_STA) checks/feedback_timing.tcl
@@ -81,7 +84,7 @@ check-pins:
 	python3 checks/pin_table.py $(CHECK_LAYOUT)/final.def --document doc/integration.rst
 
 # expected failures, each on a damaged input
-check-own-bad: $(addsuffix -bad,$(OWN_CHECKS)) check-period-bad
+check-own-bad: $(addsuffix -bad,$(OWN_CHECKS)) check-clocks-mean-bad check-period-bad
 
 check-scan-bad:
 	@mkdir -p $(CHECK_WORK)/bad
@@ -134,6 +137,19 @@ check-clocks-bad:
 	grep -E "^missed at SS: insertion delay, skew" $(CHECK_WORK)/bad/clock_report.txt
 	tail -1 $(CHECK_WORK)/bad/clock_report.txt | grep -qx FAIL
 	@echo "clock report failed on a clock leaf net with ten times its resistance and capacitance, as expected"
+
+# the root net of the tree three times slower moves every register later, and the mean out of its bound
+check-clocks-mean-bad:
+	@mkdir -p $(CHECK_WORK)/bad/slow_clock_root
+	ln -sf $(abspath $(CHECK_LAYOUT)/final.v) $(CHECK_WORK)/bad/slow_clock_root/final.v
+	python3 tests/cases/damage_spef.py $(CHECK_LAYOUT)/final.spef $(CHECK_WORK)/bad/slow_clock_root/final.spef \
+	    --nets clknet_0_clk --factor 3
+	python3 checks/clock_report.py --layout $(CHECK_WORK)/bad/slow_clock_root --design $(CHECK_DESIGN) \
+	    --work $(CHECK_WORK)/bad/clock_report_root > $(CHECK_WORK)/bad/clock_report_root.txt; test $$? -eq 1
+	grep -E "^  mean register latency +3[2-9][0-9]\.[0-9] ps, \+[0-9.]+ ps from 310" $(CHECK_WORK)/bad/clock_report_root.txt
+	grep -E "^missed at SS: .*mean register latency" $(CHECK_WORK)/bad/clock_report_root.txt
+	tail -1 $(CHECK_WORK)/bad/clock_report_root.txt | grep -qx FAIL
+	@echo "clock report failed on the mean register latency with the tree's root net three times slower, as expected"
 
 check-lanes-bad:
 	@mkdir -p $(CHECK_WORK)/bad

@@ -14,6 +14,7 @@ CORNERS = ["SS", "TT", "FF"]
 INSERTION_LIMIT = 350.0
 SKEW_LIMIT = 80.0
 MEAN_TARGET = 310.0
+MEAN_TOLERANCE = 10.0
 PORT_WINDOW = (270.0, 350.0)
 
 
@@ -40,7 +41,8 @@ def corner_table(corner, rows):
         ("insertion delay, worst", f"{max(max(values) for values in late.values()):.1f} ps",
          f"at most {INSERTION_LIMIT:.0f} ps"),
         ("skew over registers and SRAM clock pins", f"{max(tree) - min(tree):.1f} ps", f"within {SKEW_LIMIT:.0f} ps"),
-        ("mean register latency", f"{mean:.1f} ps, {mean - MEAN_TARGET:+.1f} ps from {MEAN_TARGET:.0f}", ""),
+        ("mean register latency", f"{mean:.1f} ps, {mean - MEAN_TARGET:+.1f} ps from {MEAN_TARGET:.0f}",
+         f"{MEAN_TARGET:.0f} within {MEAN_TOLERANCE:.0f} ps"),
         ("pixel port registers (in, out)",
          f"{sum(row['port'] == 'input' for row in ports)}, {sum(row['port'] == 'output' for row in ports)}", ""),
         ("pixel port registers, earliest", f"{lowest['early']:.1f} ps ({lowest['pin']})",
@@ -54,9 +56,11 @@ def corner_table(corner, rows):
     if corner == "SS":
         checks = [max(max(values) for values in late.values()) <= INSERTION_LIMIT,
                   max(tree) - min(tree) <= SKEW_LIMIT,
+                  abs(mean - MEAN_TARGET) <= MEAN_TOLERANCE,
                   lowest["early"] >= PORT_WINDOW[0],
                   highest["late"] <= PORT_WINDOW[1]]
-        names = ["insertion delay", "skew", "earliest pixel port register", "latest pixel port register"]
+        names = ["insertion delay", "skew", "mean register latency", "earliest pixel port register",
+                 "latest pixel port register"]
         missed = [name for name, good in zip(names, checks) if not good]
     # the limits hold at SS, so the other corners are printed for information
     if corner == "SS":
