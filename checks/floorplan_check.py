@@ -225,8 +225,17 @@ def main():
         elif edge_of(shapes[0]) != expected[0]:
             failures.append(f"pin {name} is on the {edge_of(shapes[0])} edge, not {expected[0]}")
 
+    # die area against the outline's goal
+    all_limits = tomllib.load(open(args.limits, "rb"))
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    die_goals = [goal for goal in all_limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(die_goals) != 1 or "max" not in die_goals[0]:
+        failures.append(f"{args.limits} has no single die-area goal with a maximum")
+    elif die_area > die_goals[0]["max"]:
+        failures.append(f"die area {die_area:.1f} um2, goal at most {die_goals[0]['max']:g}")
+
     # layers
-    limits = tomllib.load(open(args.limits, "rb")).get("routing", {})
+    limits = all_limits.get("routing", {})
     top_layer = settings["routing_layers"].split("-")[1]
     if top_layer != limits.get("top_layer"):
         failures.append(f"top routing layer {top_layer}, limit {limits.get('top_layer')}")
@@ -270,7 +279,8 @@ def main():
                 if member not in components:
                     failures.append(f"chain member {member} is not in the layout")
 
-    print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, utilization {100 * utilization:.2f}%")
+    print(f"core {core_width:.2f} x {core_height:.2f} um, die area {die_area:.1f} um2, aspect {aspect:.3f}, "
+          f"utilization {100 * utilization:.2f}%")
     for failure in failures[:40]:
         print(f"floorplan check failed: {failure}")
     if len(failures) > 40:
