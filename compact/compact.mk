@@ -38,3 +38,28 @@ compact-views-commit: compact-views
 	@mkdir -p $(COMPACT_VIEWS_COMMITTED)
 	cp $(COMPACT_DIR)/views/$(DESIGN).lef $(foreach corner,SS TT FF,$(COMPACT_DIR)/views/$(DESIGN)_$(corner).lib) \
 	    $(COMPACT_VIEWS_COMMITTED)/
+
+# pictures: the placement's density and the congestion of a global route of it, which decided the placement
+# settings, and the routed layout for the README
+COMPACT_PICTURES = doc/images/compact_density.png doc/images/compact_congestion.png doc/images/compact.png
+.PHONY: compact-pictures
+compact-pictures: compact-gds
+	$(MAKE) --no-print-directory $(COMPACT_PICTURES)
+
+doc/images/compact_density.png: doc/images/compact_congestion.png
+doc/images/compact_congestion.png: $(COMPACT_LAYOUT)/place.odb compact/pictures.tcl
+	@mkdir -p $(COMPACT_DIR)/pictures
+	@rm -f doc/images/compact_density.png $@
+	LAYOUT_SETTINGS=$(COMPACT_SETTINGS) PICTURE_DEF=$(COMPACT_LAYOUT)/place.def PICTURE_DENSITY=doc/images/compact_density.png \
+	    PICTURE_CONGESTION=$@ $(DRAW) compact/pictures.tcl > $(COMPACT_DIR)/pictures/placement.log 2>&1 \
+	    || (tail -20 $(COMPACT_DIR)/pictures/placement.log; exit 1)
+	@grep "^global route overflow" $(COMPACT_DIR)/pictures/placement.log
+	@test -s $@ && test -s doc/images/compact_density.png || (tail -20 $(COMPACT_DIR)/pictures/placement.log; exit 1)
+
+doc/images/compact.png: $(COMPACT_LAYOUT)/final.odb flow/pictures.tcl
+	@mkdir -p $(COMPACT_DIR)/pictures
+	@rm -f $@
+	LAYOUT_SETTINGS=$(COMPACT_SETTINGS) PICTURE_STAGE=routed PICTURE_DEF=$(COMPACT_LAYOUT)/final.def PICTURE_SMALL=$@ \
+	    PICTURE_LARGE=$(COMPACT_DIR)/pictures/routed.png $(DRAW) flow/pictures.tcl > $(COMPACT_DIR)/pictures/routed.log 2>&1 \
+	    || (tail -20 $(COMPACT_DIR)/pictures/routed.log; exit 1)
+	@test -s $@ || (tail -20 $(COMPACT_DIR)/pictures/routed.log; exit 1)
