@@ -185,7 +185,7 @@ ci: function check-cases ci-flow equivalence early floorplan-check-fails check-c
 
 # outside CI: the whole flow to GDS, the full sign-off and the project's own checks, first of release 1.0,
 # then of ECO 1 on its routed database, then of the 1.0 GHz grade on ECO 1's, with the expected failure of
-# the grade's routed-timing gate
+# the grade's routed-timing gate, then of the compact derivative laid out anew from ECO 1's netlist
 signoff: gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
 	$(MAKE) check-own
@@ -194,6 +194,8 @@ signoff: gds
 	$(MAKE) grade-signoff
 	$(MAKE) grade-check-own
 	$(MAKE) grade-route-check-bad
+	$(MAKE) compact-signoff
+	$(MAKE) compact-check-own
 
 # the expected outputs of the patched copy are regenerated with the copy's own generator
 check-own check-cases check-cases-bad: eco-sources
