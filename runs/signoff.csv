@@ -31,6 +31,22 @@ cuckoo_reg-1ghz,setup_slack_ns,0.005992
 cuckoo_reg-1ghz,synth_cells,47330
 cuckoo_reg-1ghz,timed_endpoints,49639
 cuckoo_reg-1ghz,wire_length_um,460111
+cuckoo_reg-compact,bench_cycles,5904
+cuckoo_reg-compact,bench_latency_cycles,312
+cuckoo_reg-compact,bench_pixels_per_cycle,8
+cuckoo_reg-compact,cell_area_um2,9201.41
+cuckoo_reg-compact,core_area_um2,25656.3
+cuckoo_reg-compact,die_area_um2,27097.2
+cuckoo_reg-compact,excepted_endpoints,990
+cuckoo_reg-compact,exceptions,16
+cuckoo_reg-compact,hold_slack_ns,0.008525
+cuckoo_reg-compact,max_delays_ns,11.0667
+cuckoo_reg-compact,period_ns,1.06667
+cuckoo_reg-compact,power_mw,59.845
+cuckoo_reg-compact,setup_slack_ns,0.029769
+cuckoo_reg-compact,synth_cells,47330
+cuckoo_reg-compact,timed_endpoints,49639
+cuckoo_reg-compact,wire_length_um,421775
 cuckoo_reg-eco1,bench_cycles,5904
 cuckoo_reg-eco1,bench_latency_cycles,312
 cuckoo_reg-eco1,bench_pixels_per_cycle,8
