@@ -356,3 +356,93 @@ the check or run that covers it.
      - ``make grade-phases``, with the phase table and the listed miss in
        the grade's run record, and ``make grade-phases-bad`` (the runs of
        ``registers`` against the 1.0 expected outputs must fail)
+
+Compact derivative review
+-------------------------
+
+The findings below concern the compact derivative section of the plan
+(release 1.1's function at 65% starting utilization, release 1.3). Each row
+gives the case that would fail without the fix, the fix that the plan and the
+derivative's flow now carry, and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With 1.1's spreads (worst sink 29.9 ps above the mean, earliest
+       pixel-port register 27.7 ps below it), the caps leave a routed mean
+       of 300 to 320 ps, narrower than one ``BUFx4`` stage of the delay
+       chain (about 26 ps at SS). A tree that the smaller core shortens by 8
+       to 14 ps fails with every stage count, and the clock check printed
+       the mean without judging it.
+     - serious
+     - The chain is sized from the derivative's own routed mean and named
+       in its settings, with the last stage a ``BUFx2`` (about 5 ps more
+       than a ``BUFx4`` there). The clock check fails a mean more than
+       10 ps from 310 ps on every layout.
+     - ``make compact-check-own`` (mean 306.2 ps, run compact-signoff-2),
+       run compact-route-3 (a two-stage chain read 281.0 ps and failed the
+       check), and ``make check-clocks-mean-bad``
+   * - C2
+     - The flow took its netlist and layout from one build folder. Run in
+       ECO 1's folder it would overwrite the routed 1.1 DEF that two
+       configurations start from; in a new folder it would synthesize the
+       1.0 sources; and the frozen 1.0 core would make the 1.1 die again.
+     - serious
+     - The layout's netlist and an extra settings file are variables of
+       their own (``LAYOUT_NETLIST``, ``LAYOUT_SETTINGS``), defaulting to
+       1.0's netlist and no extra settings. The derivative runs in
+       ``build/compact`` with ``compact/settings.tcl``, from ECO 1's netlist,
+       with no frozen core until its first layout.
+     - run rebuild-compact (1.0, 1.1 and 1.2 rebuilt after the change,
+       netlists, DEFs and views identical), and the derivative's equivalence
+       in CI (``make compact-ci``)
+   * - C3
+     - The movable cells with one site of padding fill about 0.62 of the
+       placeable area, so 1.0's density target of 0.62 would leave the
+       placer no room.
+     - serious
+     - The derivative has its own target, set from its first placements at
+       0.78, 0.70 and 0.85 (0.85 chosen), with the cell shares on the
+       placeable area stated in the plan.
+     - runs compact-place-1 and compact-place-2 with their congestion and
+       density figures, ``doc/images/compact_density.png`` and
+       ``compact_congestion.png``, and the derivative's global placement in
+       CI
+   * - C4
+     - The outline estimate rested on the 1.0 netlist. From about
+       8,357 um2 of cells the core rounds to 471 rows and a die of
+       27,322.6 um2, above the goal.
+     - minor
+     - The outline is derived from the 1.1 scan netlist's measured area
+       (8,267.3 um2, 469 rows), with the row count capped at 470.
+     - the die-area goal of run compact-signoff-2 (27,097 um2) and the fault
+       that reads the 1.1 layout as the derivative's
+   * - C5
+     - The pins are placed for wire length, not in bit order, and the pin
+       check compared with 1.1's table, so nothing held a claim that pins
+       keep their order.
+     - minor
+     - The claim was dropped. Pins keep their sides, and the derivative has
+       its own pin table in the integration notes.
+     - the floorplan and scan check (pin sides) and the pin table check on
+       the derivative's layout, in ``make compact-check-own``
+   * - C6
+     - The stitch gives seven equal chains and the last the rest, so chains
+       "within one flop" could not hold. The current density on the free
+       core rises by about 30%, not 16%, which scales 1.1's drop to about
+       1.8%. CI would place the derivative without proving its placed
+       netlist equal to the RTL.
+     - minor
+     - The chains are held to the floorplan and scan check's spread (1,467
+       and 1,460 flops). IR drop was analysed on the first layout with the
+       grid to be tightened above 1.8%, and CI proves the derivative's
+       placed netlist equal to 1.1's RTL.
+     - the floorplan and scan check, the IR drop of runs compact-route-1
+       (1.38% VDD) and compact-signoff-2, and ``make compact-ci``

@@ -634,3 +634,145 @@ placement, pins, pin order and outline from the routed 1.1 DEF, with the goal
 of no moved cell. Its fault reads the 1.1 layout as the grade's and must fail
 the slack check. The abstract and the timing models of release 1.2 are kept
 in ``views/1.2``, and sign-off compares them with the rebuilt ones.
+
+Compact derivative
+------------------
+
+Release 1.3 is release 1.1's function at 937.5 MHz on a smaller die, because
+the ASIC carries eight slices and each square micron of the slice counts
+eight times. Its netlist is the one that synthesis makes from ECO 1's patched
+copy of the sources, and its testbench and expected outputs are those of 1.1.
+It is a new layout, made by the block's own flow from the floorplan on with
+its own settings (``compact/settings.tcl``) in its own build folder
+(``build/compact``), and not an ECO. Every limit of the block holds, with the
+die area alone changed to at most 27,250 um2 (``signoff/
+cuckoo_reg_compact.limits.toml``). Releases 1.0, 1.1 and 1.2 keep their
+layouts.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.6:1, long side west to east, sized so that
+the scan netlist's cells and the six SRAMs fill 65% of the core. The 1.1 scan
+netlist measures 8,267.3 um2 of cells (that of 1.0 with ECO 1's 96 scan
+flops) and the SRAMs 8,426.9 um2, so the core needs 25,683.3 um2. At 1.6:1
+that is 126.70 um high, which rounds to 469 rows of 0.27 um, and 469 rows
+give a width of 202.608 um (3,752 sites). The row count is capped at 470,
+because 471 rows would make a die of 27,322.6 um2, above the goal. The core
+edge keeps the 2.16 um margin of 1.0.
+
+======== ============= ============== ===========
+outline  width (um)    height (um)    area (um2)
+======== ============= ============== ===========
+core     202.608       126.630        25,656.3
+die      206.928       130.950        27,097.2
+======== ============= ============== ===========
+
+The starting utilization is 65.07% and the die is 16.3% smaller than 1.1's.
+The core size was fixed after the first layout as the derivative's own
+frozen core, so that a later netlist moves no edge.
+
+SRAM row and regions
+~~~~~~~~~~~~~~~~~~~~
+
+The structure of 1.0 is kept. The SRAMs stand in one row on the south core
+edge as three mirrored pairs (transmitted, reflected A, reflected B, from
+west to east), each pair 47.696 um wide with a pin channel of 14.256 um
+(14.384 um once the SRAMs are snapped to the 0.432 um macro grid). The three
+pairs take 143.1 um of the 202.6 um core, and the remaining 59.5 um is
+shared evenly between the four gaps, west of the first pair, between the
+pairs and east of the last, which come to 14.7 to 14.8 um. The halos of 1.0
+stay: 2.16 um on the outer sides and the top, 0.54 um on the pin side.
+
+Above the SRAMs (84 um tall) the north band is 42.63 um high, 40.47 um above
+the halo, against 52.6 um in 1.1. The input registers sit on the west edge,
+the correlator lanes in the west part of the north band and the west gap,
+the peak finder, solver, register file and fit queue in the north band near
+their pins, the resampler beside and between the reflected pairs, and the
+output registers on the east edge. The placer puts them there by timing, with
+no region or fence.
+
+The core less the SRAMs with their halos leaves 15,617 um2 for standard
+cells, less the taps. The scan netlist fills 53% of it at the start and the
+routed cells 59% (9,201 um2, run compact-signoff-2). The plan had allowed for
+moving the pairs east if the correlator lacked room in the west, but the
+first placement left the west gap the least used region (42% at a density
+target of 0.78, 38% at 0.85), so the pairs keep the even spacing
+(``runs/compact.rst``).
+
+Pins
+~~~~
+
+Pins keep their sides and are placed by the block's pin script for wire
+length. The west edge (131.0 um) takes the 262 pixel inputs, the east edge
+the 262 pixel outputs and the north edge (206.9 um) the 197 pins of the
+register port, fit record, clocks, resets and test ports, with ``clk`` at the
+middle of the north edge. Their positions differ from 1.1's and are given in
+the derivative's own pin table in the integration notes.
+
+Placement
+~~~~~~~~~
+
+With 1.0's density target of 0.62 and one site of padding on each side, the
+movable cells and their padding fill about 0.62 of the placeable area, which
+leaves the placer no room. The derivative's target was set from its first
+placements. The movable cells fill 56% of the placeable area, and at targets
+of 0.70, 0.78 and 0.85 every region (the north band, the four gaps and the
+three channels) came out between 38% and 63%, with the north band at 57%
+each time. The global route of each placement overflowed only at the read
+pins of the reflected pairs, on free tracks. The target is 0.85, which gave
+the shortest wires and a placed setup slack of +6.1 ps at SS with scan flops,
+clock gates, OCV and uncertainty, where 0.78 missed by 54.5 ps on two
+resampler products and one centering sum. Padding stays at one site, and no
+keep-out beyond the SRAM halos is needed.
+
+Clock tree
+~~~~~~~~~~
+
+The clock keeps the block's interface latency: at SS a mean register latency
+of 310 ps within 10 ps, every register on a pixel port between 270 and
+350 ps, insertion delay at most 350 ps and skew within 80 ps. With the spread
+of a routed tree (the worst sink about 30 ps above the mean, the earliest
+port register about 28 ps below it) these leave a routed mean between 300
+and 320 ps, which is narrower than one ``BUFx4_ASAP7_75t_L`` stage of the
+delay chain between the ``clk`` pin and the tree (25 to 32 ps at SS).
+
+The chain was therefore sized from the derivative's own routed mean. With
+three ``BUFx4`` stages the routed mean was 302.9 ps. The stage that drives the
+tree's root buffer was then made a ``BUFx2_ASAP7_75t_L``, whose weaker drive
+into the root buffer adds about 5 ps, where a fourth stage would add 25. The
+settings name the chain (``clock_delay_chain``, from the ``clk`` pin to the
+tree), and the clock tree step builds it in place of its estimate loop. The
+routed layout reads a mean of 306.2 ps, a worst insertion delay of 339.5 ps,
+a skew of 18.5 ps and pixel-port registers from 278.1 to 329.7 ps
+(``make compact-check-own``, run compact-signoff-2). The clock check bounds
+the mean on every layout.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches and the M9 supply pins. About
+the same 60 mW is drawn from a free core 23% smaller, so the current density
+rises by about 30%, and scaling 1.1's drop gave about 1.8%. The grid was to
+be tightened before routing if the drop came out above 1.8%. Sign-off's drop
+analysis needs routed nets and refused the placed DEF, so it was run on the
+first routed layout of the derivative, with the grid unchanged: 1.38% on VDD
+and 1.21% on VSS. The grid therefore stays. The final layout drops 1.39% and
+1.27% (run compact-signoff-2), worst at a clock buffer of the tree in the
+transmitted pair's channel, at (39.6, 54.3) um. Both lie below the scaled
+estimate, which took the whole drop to rise with the average current
+density.
+
+Timing, scan and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing is that of 1.1 at 937.5 MHz, with the routed hold margin of +5 ps in
+the flow, the ``feedback`` group at SS non-negative and SLVT at most 28% of
+the cells. The scan chains are those of 1.1 in count, stitched as 1.0's: seven
+chains of 1,467 flops and one of 1,460 on ``clk``, and 77 flops on
+``cfg_clk``. The sign-off configuration ``signoff/cuckoo_reg_compact.toml``
+includes the derivative's locked limits, reads 1.1's design file and netlist
+and the derivative's layout, compares the committed views of ``views/1.3``
+with the built ones, and has no ``[frozen]`` table. Its fault reads the routed
+1.1 layout as the derivative's, which the floorplan check fails on its die
+area, since sign-off's goals check cannot catch a fault.

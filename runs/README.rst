@@ -48,8 +48,23 @@ grade-signoff-1     78c039f   grade, signoff   +6.0       0         +6.9      0 
 grade-record        e0124c0   grade, record    +6.0       0         +6.9      0         0      9,330 cells  ``grade.rst``
                               written
 release-1.2         7f2a6f4   clean clone,     +6.0       0         +6.9      0         0      9,330 cells  ``release-1.2.rst``
-                              three signed off,
-                              release bars
+                              three signed
+                              off, release
+                              bars
+compact-place-1     n/a       placed           -54.5      -215.1    n/a       0         n/a    8,267 cells  ``compact.rst``
+compact-place-2     n/a       placed (0.70,    +9.0,      0         n/a       0         n/a    8,267 cells  ``compact.rst``
+                              0.85)            +6.1
+compact-route-1     n/a       routed, IR       +59.8      0         +9.9      0         0      25,656 core  ``compact.rst``
+compact-route-2     n/a       routed (0.70,    +59.7,     0         +9.4,     0         0      25,656 core  ``compact.rst``
+                              0.85)            +54.7                +10.2
+compact-route-3     n/a       routed, clock    +72.1      0         +5.1      0         0      25,656 core  ``compact.rst``
+                              check failed
+compact-route-4     dc6f31a   routed           +23.2      0         +9.9      0         0      25,656 core  ``compact.rst``
+rebuild-compact     dc6f31a   clean clone,     n/a        n/a       n/a       n/a       n/a    n/a          ``rebuild-compact.rst``
+                              three views
+compact-signoff-1   39e5c98   signoff, fault   +29.8      0         +8.5      0         0      9,201 cells  ``compact.rst``
+                              not judged
+compact-signoff-2   160fdac   signed off       +29.8      0         +8.5      0         0      9,201 cells  ``compact.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
@@ -68,3 +83,12 @@ grade-trial-1 is the ECO's own gate on the routed layout of the trial whose
 hold repair padded 176 buffers, with the router's figures, on the stages as
 they stood before commit 78c039f, which made the repair run only below the
 margin.
+The compact runs lay release 1.1's netlist out on the derivative's outline.
+Their placed and routed slack is the router's own figure on its extraction,
+and the signoff runs are under ``signoff/cuckoo_reg_compact.toml``. The
+global routes of the compact runs went over the router's adjusted capacity
+(by 383 to 474 tracks on the placements) only where free tracks remained, so
+their overflow is given as 0; ``compact.rst`` gives the adjusted figures.
+compact-place-2 and compact-route-2 ran the derivative's settings with the
+density alone changed, and compact-route-1 to 3 ran settings that were
+changed before commit dc6f31a, as ``compact.rst`` says.
