@@ -18,10 +18,11 @@ COMPACT_STAGES = floorplan power-grid scan place clock-tree route gds ci-flow fl
 $(addprefix compact-,$(COMPACT_STAGES)): $(ECO_NETLIST)
 	$(COMPACT_MAKE) $(patsubst compact-%,%,$@)
 
-# every landing: the derivative's locked limits, then the flow through global placement with its own checks, the equivalence of that placement's
-# netlist with the RTL of release 1.1, and the early sign-off of the placed design
+# every landing: the derivative's locked limits and design file (a run of the lock alone judges nothing where
+# no lock folder lies beside the checkout, and fails), then the flow through global placement with its own
+# checks, the equivalence of that placement's netlist with the RTL of release 1.1, and the early sign-off
 compact-ci: $(ECO_NETLIST)
-	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock --out $(COMPACT_DIR)/signoff/lock
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design --out $(COMPACT_DIR)/signoff/lock
 	$(COMPACT_MAKE) ci-flow equivalence early
 
 compact-signoff: compact-views
