@@ -65,6 +65,10 @@ rebuild-compact     dc6f31a   clean clone,     n/a        n/a       n/a       n/
 compact-signoff-1   39e5c98   signoff, fault   +29.8      0         +8.5      0         0      9,201 cells  ``compact.rst``
                               not judged
 compact-signoff-2   160fdac   signed off       +29.8      0         +8.5      0         0      9,201 cells  ``compact.rst``
+release-1.3         d412485   clean clone,     +29.8      0         +8.5      0         0      9,201 cells  ``release-1.3.rst``
+                              four signed
+                              off, release
+                              bars
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
