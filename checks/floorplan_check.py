@@ -12,8 +12,11 @@ SETTINGS_NAMES = [
     "target_utilization", "aspect_ratio", "sram_master", "sram_pairs", "pin_groups",
     "routing_layers", "core_chain_count", "chain_clocks", "cell_lefs", "tap_cell", "scan_chain_file", "filler_cells",
 ]
+# settings that only some outlines give
+OPTIONAL_SETTINGS_NAMES = ["max_core_rows", "frozen_core"]
 
 
+ROW_HEIGHT = 0.27
 REPAIR_PREFIXES = ("rebuffer", "split", "wire", "max_cap", "max_length", "load_slew", "input", "output",
                    "hold", "clkbuf", "clkload", "fanout", "buffer", "gate_")
 
@@ -22,6 +25,8 @@ def read_settings(path):
     lines = [f"source {path}"]
     for name in SETTINGS_NAMES:
         lines.append('puts "%s\\t[regsub -all {\\s+} [set %s] { }]"' % (name, name))
+    for name in OPTIONAL_SETTINGS_NAMES:
+        lines.append('if {[info exists %s]} { puts "%s\\t[regsub -all {\\s+} [set %s] { }]" }' % (name, name, name))
     script = "\n".join(lines) + "\n"
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     settings = {}
@@ -225,17 +230,19 @@ def main():
         elif edge_of(shapes[0]) != expected[0]:
             failures.append(f"pin {name} is on the {edge_of(shapes[0])} edge, not {expected[0]}")
 
-    # die area against the outline's goal
-    all_limits = tomllib.load(open(args.limits, "rb"))
+    # the outline that the floorplan plans: its row cap and frozen core
     die_area = (die[2] - die[0]) * (die[3] - die[1])
-    die_goals = [goal for goal in all_limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
-    if len(die_goals) != 1 or "max" not in die_goals[0]:
-        failures.append(f"{args.limits} has no single die-area goal with a maximum")
-    elif die_area > die_goals[0]["max"]:
-        failures.append(f"die area {die_area:.1f} um2, goal at most {die_goals[0]['max']:g}")
+    row_count = round(core_height / ROW_HEIGHT)
+    if "max_core_rows" in settings and row_count > int(settings["max_core_rows"]):
+        failures.append(f"{row_count} rows, the settings cap them at {settings['max_core_rows']}")
+    if "frozen_core" in settings:
+        frozen_width, frozen_height = (float(v) for v in tcl_list(settings["frozen_core"]))
+        if abs(core_width - frozen_width) > 1e-3 or abs(core_height - frozen_height) > 1e-3:
+            failures.append(f"core {core_width:.3f} x {core_height:.3f} um, "
+                            f"the settings freeze {frozen_width:.3f} x {frozen_height:.3f} um")
 
     # layers
-    limits = all_limits.get("routing", {})
+    limits = tomllib.load(open(args.limits, "rb")).get("routing", {})
     top_layer = settings["routing_layers"].split("-")[1]
     if top_layer != limits.get("top_layer"):
         failures.append(f"top routing layer {top_layer}, limit {limits.get('top_layer')}")
@@ -279,8 +286,8 @@ def main():
                 if member not in components:
                     failures.append(f"chain member {member} is not in the layout")
 
-    print(f"core {core_width:.2f} x {core_height:.2f} um, die area {die_area:.1f} um2, aspect {aspect:.3f}, "
-          f"utilization {100 * utilization:.2f}%")
+    print(f"core {core_width:.2f} x {core_height:.2f} um, {row_count} rows, die area {die_area:.1f} um2, "
+          f"aspect {aspect:.3f}, utilization {100 * utilization:.2f}%")
     for failure in failures[:40]:
         print(f"floorplan check failed: {failure}")
     if len(failures) > 40:

@@ -2,8 +2,8 @@ Rebuild with the router's own commands in step files
 ====================================================
 
 The review of release 1.0 found that three flow stages called two of the
-router's own commands (``repair_clock_tree`` and ``repair_routed_timing``)
-from ``flow/``. Commits 2e4e01e and 5717662 moved those calls into step
+router's own commands, its clock tree repair and its repair of routed
+timing, from ``flow/``. Commits 2e4e01e and 5717662 moved those calls into step
 files under ``tools/steps``, which the stages source from the folder that
 ``FLOW_STEP_DIR`` names. The stages call the same repairs with the same
 arguments in the same order, and the content stamps of the three stages

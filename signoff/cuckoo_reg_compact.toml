@@ -58,11 +58,12 @@ built = "build/compact/views/cuckoo_reg.lef"
 committed = "views/1.3/cuckoo_reg_*.lib"
 built = "build/compact/views/cuckoo_reg_*.lib"
 
-# release 1.1's routed layout read as the derivative's must fail the die-area goal. Sign-off's goals check
-# cannot catch a fault, so the project's floorplan check, which holds the die to the same goal, judges it.
+# release 1.1's routed layout read as the derivative's must fail the derivative's outline. Sign-off's goals
+# check cannot catch a fault, so the project's floorplan check judges it against the row cap and the frozen
+# core of the derivative's settings.
 [[fault]]
-name = "release_1_1_layout_die_area"
+name = "release_1_1_layout_outline"
 build = "cp build/eco1/layout/final.def build/compact/layout/final.def && cp build/eco1/layout/final.gds build/compact/layout/final.gds"
 needs = ["build/eco1/layout/final.def", "build/eco1/layout/final.gds", "build/compact/layout/scan_chains.txt"]
 command = "LAYOUT_SETTINGS=compact/settings.tcl FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} python3 checks/floorplan_check.py build/compact/layout/final.def --limits signoff/cuckoo_reg_compact.limits.toml --chains build/compact/layout/scan_chains.txt"
-says = "die area 32393.3 um2, goal at most 27250"
+says = "core 222.048 x 138.780 um, the settings freeze 202.608 x 126.630 um"
