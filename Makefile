@@ -13,6 +13,10 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 # the netlist that the layout starts from, and the settings read over flow/settings.tcl, for a derivative outline
 export LAYOUT_NETLIST ?= $(NETLIST)
 export LAYOUT_SETTINGS ?=
+# further settings files that those settings read
+LAYOUT_SETTINGS_READS ?=
+# a layout that shares another's flow up to global placement names that layout's placement before the stitch
+export PLACEMENT_FROM ?=
 LAYOUT_LIMITS ?= signoff/$(DESIGN).limits.toml
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 # synthesis and the equivalence check read one copy of the RTL, taken as synthesis starts
@@ -21,18 +25,18 @@ RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/rc.tcl flow/scan.tcl constraints/func.sdc
 stamp = $(STAMP_DIR)/$(1).sha
 
-.PHONY: all synth floorplan power-grid scan place clock-tree route gds views pictures ci-flow floorplan-check floorplan-check-fails equivalence early function ci signoff FORCE
+.PHONY: all synth floorplan power-grid scan global-place place clock-tree route gds views pictures ci-flow floorplan-check floorplan-check-fails equivalence early function ci signoff FORCE
 all: place
 
 include flow/stamps.mk
 
 STAMP_FILES_rtl = $(RTL_FILES)
 STAMP_FILES_synthesis = $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc
-STAMP_FILES_common = $(FLOW_COMMON) $(LAYOUT_SETTINGS)
+STAMP_FILES_common = $(FLOW_COMMON) $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_READS)
 STAMP_FILES_floorplan = flow/floorplan.tcl
 STAMP_FILES_power_grid = flow/power_grid.tcl
 STAMP_FILES_scan_swap = flow/scan_swap.tcl
-STAMP_FILES_global_place = flow/global_place.tcl flow/scan_stitch.tcl
+STAMP_FILES_global_place = flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 STAMP_FILES_detail_place = flow/detail_place.tcl
 STAMP_FILES_clock_tree = flow/clock_tree.tcl $(FLOW_STEP_DIR)/clock_tree_repair.tcl
 STAMP_FILES_global_route = flow/global_route.tcl
@@ -43,7 +47,7 @@ STAMP_FILES_route_shift_hold = flow/route_shift_hold.tcl $(FLOW_STEP_DIR)/routed
 STAMP_FILES_finish = flow/finish.tcl
 STAMP_FILES_gds_merge = flow/gds_merge.py
 STAMP_FILES_pictures = flow/settings.tcl flow/pictures.tcl
-STAMP_FILES_ci = flow/ci_checks.tcl tools/check_log.sh checks/floorplan_check.py flow/settings.tcl $(LAYOUT_SETTINGS)
+STAMP_FILES_ci = flow/ci_checks.tcl tools/check_log.sh checks/floorplan_check.py flow/settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_READS)
 
 # synthesis
 synth: $(NETLIST)
@@ -67,9 +71,18 @@ $(LAYOUT_DIR)/scan_swap.odb: $(LAYOUT_DIR)/power_grid.odb $(call stamp,scan_swap
 	$(PNR) -log $(LAYOUT_DIR)/scan_swap.log flow/scan_swap.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/scan_swap.log; exit 1)
 	@grep "^scan swap:" $(LAYOUT_DIR)/scan_swap.log
 
-$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/scan_swap.odb $(call stamp,global_place)
+ifeq ($(PLACEMENT_FROM),)
+PLACEMENT_INPUT = $(LAYOUT_DIR)/scan_swap.odb
+PLACEMENT_LOGS = $(LAYOUT_DIR)/floorplan.log $(LAYOUT_DIR)/power_grid.log $(LAYOUT_DIR)/scan_swap.log
+else
+# the stages up to global placement and their logs are those of the layout that ran them
+PLACEMENT_INPUT = $(PLACEMENT_FROM) $(call stamp,common)
+PLACEMENT_LOGS =
+endif
+$(LAYOUT_DIR)/global_place.odb: $(PLACEMENT_INPUT) $(call stamp,global_place)
+	@mkdir -p $(LAYOUT_DIR)
 	$(PNR) -log $(LAYOUT_DIR)/global_place.log flow/global_place.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/global_place.log; exit 1)
-	@grep "^scan stitch:" $(LAYOUT_DIR)/global_place.log
+	@grep "^spares:\|^scan stitch:" $(LAYOUT_DIR)/global_place.log
 
 $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/global_place.odb $(call stamp,detail_place)
 	$(PNR) -log $(LAYOUT_DIR)/detail_place.log flow/detail_place.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/detail_place.log; exit 1)
@@ -127,6 +140,7 @@ doc/images/placed.png doc/images/routed.png:
 	@test -s $@ && test -s $(PICTURES_DIR)/$(notdir $@) || (tail -20 $(PICTURES_DIR)/$(basename $(notdir $@)).log; exit 1)
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
+global-place: $(LAYOUT_DIR)/global_place.odb
 power-grid: $(LAYOUT_DIR)/power_grid.odb
 scan: $(LAYOUT_DIR)/scan_swap.odb
 place: $(LAYOUT_DIR)/place.odb
@@ -139,8 +153,8 @@ ci-flow: $(LAYOUT_DIR)/ci_checks.ok
 $(LAYOUT_DIR)/ci_checks.ok: $(LAYOUT_DIR)/global_place.odb $(call stamp,ci)
 	@rm -f $@
 	$(PNR) -log $(LAYOUT_DIR)/ci_checks.log flow/ci_checks.tcl > /dev/null || (grep -i "error\|fail" $(LAYOUT_DIR)/ci_checks.log; exit 1)
-	$(PNR_LOG_CHECK) $(dir $(LAYOUT_NETLIST))synth.log $(LAYOUT_DIR)/floorplan.log $(LAYOUT_DIR)/power_grid.log $(LAYOUT_DIR)/scan_swap.log \
-	    $(LAYOUT_DIR)/global_place.log $(LAYOUT_DIR)/ci_checks.log
+	$(PNR_LOG_CHECK) $(dir $(LAYOUT_NETLIST))synth.log $(PLACEMENT_LOGS) $(LAYOUT_DIR)/global_place.log \
+	    $(LAYOUT_DIR)/ci_checks.log
 	python3 checks/floorplan_check.py $(LAYOUT_DIR)/global_place.def --limits $(LAYOUT_LIMITS)
 	@touch $@
 

@@ -11,7 +11,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) LAYOUT_NETL
     LAYOUT_SETTINGS=$(COMPACT_SETTINGS) LAYOUT_LIMITS=$(COMPACT_LIMITS) SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
     EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_RTL="$(COMPACT_RTL)"
 
-COMPACT_STAGES = floorplan power-grid scan place clock-tree route gds ci-flow floorplan-check equivalence early views
+COMPACT_STAGES = floorplan power-grid scan global-place place clock-tree route gds ci-flow floorplan-check equivalence early views
 .PHONY: $(addprefix compact-,$(COMPACT_STAGES)) compact-ci compact-signoff compact-check-own compact-views-commit
 
 # each stage of the flow in the derivative's folder, from release 1.1's netlist

@@ -94,6 +94,9 @@ set clock_routing_layers M5-M7
 set placement_density 0.62
 set placement_padding 1
 set scan_chain_file $layout_dir/scan_chains.txt
+# spare cells after global placement (flow/spares.tcl): none unless a layout's settings give the grid
+set spare_grid {}
+set spare_table $layout_dir/spare_cells.csv
 
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
