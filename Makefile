@@ -192,14 +192,20 @@ function:
 # global placement with its own checks, the equivalence of its netlist with the RTL, the early sign-off of the
 # placed design, the expected failures of the floorplan check and the regeneration check, the RTL checks of
 # ECO 1's patched copy, and the sign-off of that copy's RTL and bench at the 1.0 GHz grade's clk period with
-# its runs at more cfg_clk phases and their expected failure, and the compact derivative's locked limits, flow
-# through global placement, equivalence and early sign-off
+# its runs at more cfg_clk phases and their expected failure, then the compact derivative and the spare layout:
+# their locked limits, flow through global placement (and spare creation), equivalence and early sign-off
 ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad eco-function grade-function \
-    grade-phases grade-phases-bad compact-ci
+    grade-phases grade-phases-bad derivatives-ci
+
+# the spare layout goes on from the derivative's global placement, and the two then run side by side
+.PHONY: derivatives-ci
+derivatives-ci: compact-global-place
+	$(MAKE) --no-print-directory -j2 compact-ci spares-ci
 
 # outside CI: the whole flow to GDS, the full sign-off and the project's own checks, first of release 1.0,
 # then of ECO 1 on its routed database, then of the 1.0 GHz grade on ECO 1's, with the expected failure of
-# the grade's routed-timing gate, then of the compact derivative laid out anew from ECO 1's netlist
+# the grade's routed-timing gate, then of the compact derivative laid out anew from ECO 1's netlist, and last
+# of the spare layout, which goes on from the derivative's global placement
 signoff: gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
 	$(MAKE) check-own
@@ -210,6 +216,8 @@ signoff: gds
 	$(MAKE) grade-route-check-bad
 	$(MAKE) compact-signoff
 	$(MAKE) compact-check-own
+	$(MAKE) spares-signoff
+	$(MAKE) spares-check-own
 
 # the expected outputs of the patched copy are regenerated with the copy's own generator
 check-own check-cases check-cases-bad: eco-sources
@@ -217,4 +225,5 @@ check-own check-cases check-cases-bad: eco-sources
 include eco/eco1.mk
 include grade/grade.mk
 include compact/compact.mk
+include spares/spares.mk
 include checks/checks.mk
