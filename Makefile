@@ -218,6 +218,7 @@ signoff: gds
 	$(MAKE) compact-check-own
 	$(MAKE) spares-signoff
 	$(MAKE) spares-check-own
+	$(MAKE) spares-check-bad
 
 # the expected outputs of the patched copy are regenerated with the copy's own generator
 check-own check-cases check-cases-bad: eco-sources

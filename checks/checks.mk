@@ -220,6 +220,23 @@ check-pins-bad:
 	grep -q "PINS says 723 pins, the section holds 691" $(CHECK_WORK)/bad/pin_table.txt
 	@echo "pin table failed on a DEF without the cfg_rdata pins, as expected"
 
+# spare cells of release 1.4 against their table, the settings' grid and the chains
+.PHONY: check-spares check-spares-bad
+SPARES_CHECK = python3 checks/spare_check.py --table $(CHECK_LAYOUT)/spare_cells.csv
+check-spares:
+	$(SPARES_CHECK) --def $(CHECK_LAYOUT)/final.def --chains $(CHECK_LAYOUT)/scan_chains.txt
+
+check-spares-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	python3 tests/cases/damage_spares.py $(CHECK_LAYOUT)/final.def $(CHECK_LAYOUT)/scan_chains.txt $(CHECK_WORK)/bad/spares
+	$(SPARES_CHECK) --def $(CHECK_WORK)/bad/spares/spares.def --chains $(CHECK_WORK)/bad/spares/scan_chains.txt \
+	    > $(CHECK_WORK)/bad/spare_check.txt; test $$? -eq 1
+	grep -x "spare_03_nand0 A is on no net, not on the tie net spare_03_low" $(CHECK_WORK)/bad/spare_check.txt
+	grep -E "^cluster 12 \([a-z0-9_]+\) has 19 of its 19 cells missing from the DEF$$" $(CHECK_WORK)/bad/spare_check.txt
+	grep -x "spare_25_flop1 is in no scan chain" $(CHECK_WORK)/bad/spare_check.txt
+	tail -1 $(CHECK_WORK)/bad/spare_check.txt | grep -qx FAIL
+	@echo "spare check failed on a floating gate input, a missing cluster and a spare flop out of its chain, as expected"
+
 # the layout timed at its own period against a design file whose clk period is one sixteenth shorter
 # (1.000 ns for releases 1.0 and 1.1), so that each timing check fails on the period alone
 PERIOD_BAD_DESIGN = $(CHECK_WORK)/bad/period_design.json

@@ -39,12 +39,14 @@ spares-views-commit: spares-views
 	cp $(SPARES_DIR)/views/$(DESIGN).lef $(foreach corner,SS TT FF,$(SPARES_DIR)/views/$(DESIGN)_$(corner).lib) \
 	    $(SPARES_VIEWS_COMMITTED)/
 
-# the project's own checks of the spare layout, with its outline's settings and limits, and the spare check
+# the project's own checks of the spare layout, with its outline's settings and limits, the spare check, and
+# the committed spare table against the one that the flow wrote
 SPARES_CHECK_MAKE = $(MAKE) --no-print-directory -f checks/checks.mk BUILD_DIR=$(SPARES_DIR) \
     CHECK_DESIGN=$(ECO_DIR)/design.json CHECK_NETLIST=$(ECO_NETLIST) LAYOUT_SETTINGS=$(SPARES_SETTINGS) \
     CHECK_LIMITS=$(SPARES_LIMITS)
 spares-check-own: $(ECO_NETLIST)
 	@failed=""; for target in check-layout check-spares; do $(SPARES_CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
+	cmp $(SPARES_TABLE) $(SPARES_LAYOUT)/spare_cells.csv || failed="$$failed spares-table"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
 
 # the routed layout with the spare clusters highlighted, for the README
@@ -60,3 +62,9 @@ $(SPARES_PICTURE): $(SPARES_LAYOUT)/final.odb spares/pictures.tcl
 	    PICTURE_LARGE=$(SPARES_DIR)/pictures/spares.png $(DRAW) spares/pictures.tcl > $(SPARES_DIR)/pictures/spares.log 2>&1 \
 	    || (tail -20 $(SPARES_DIR)/pictures/spares.log; exit 1)
 	@test -s $@ || (tail -20 $(SPARES_DIR)/pictures/spares.log; exit 1)
+
+# expected failure of the spare check, on a copy of the layout with a floating spare input, a missing cluster
+# and a spare flop out of its chain
+.PHONY: spares-check-bad
+spares-check-bad:
+	$(SPARES_CHECK_MAKE) check-spares-bad
