@@ -63,3 +63,19 @@ cuckoo_reg-eco1,setup_slack_ns,0.039498
 cuckoo_reg-eco1,synth_cells,47330
 cuckoo_reg-eco1,timed_endpoints,49639
 cuckoo_reg-eco1,wire_length_um,460089
+cuckoo_reg-spares,bench_cycles,5904
+cuckoo_reg-spares,bench_latency_cycles,312
+cuckoo_reg-spares,bench_pixels_per_cycle,8
+cuckoo_reg-spares,cell_area_um2,9423.37
+cuckoo_reg-spares,core_area_um2,25656.3
+cuckoo_reg-spares,die_area_um2,27097.2
+cuckoo_reg-spares,excepted_endpoints,990
+cuckoo_reg-spares,exceptions,16
+cuckoo_reg-spares,hold_slack_ns,0.007008
+cuckoo_reg-spares,max_delays_ns,11.0667
+cuckoo_reg-spares,period_ns,1.06667
+cuckoo_reg-spares,power_mw,60.5635
+cuckoo_reg-spares,setup_slack_ns,0.083192
+cuckoo_reg-spares,synth_cells,47330
+cuckoo_reg-spares,timed_endpoints,49795
+cuckoo_reg-spares,wire_length_um,432628
