@@ -15,16 +15,16 @@ Before the ECO
 Timed at 1.000 ns, release 1.1 misses setup at SS on 30 endpoints. Hold does
 not depend on the period and is that of 1.1.
 
-===================== ========= =============================================== =====================
-class                 endpoints worst path                                      worst (ECO timing)
-===================== ========= =============================================== =====================
+===================== ========= ================================================= =====================
+class                 endpoints worst path                                        worst (ECO timing)
+===================== ========= ================================================= =====================
 resampler product     15        ``diff_fraction[3][1]`` to ``product_low[3][20]`` -32.6 ps
-other resampler paths 8         ``lane_shear[0]`` to ``lane_fraction[5][6]``    -20.1 ps
-peak finder           3         ``remainder[3]`` to ``remainder[15]``           -32.2 ps
-ports                 4         ``fit_ready`` to ``u_register_file.drop_count`` -17.7 ps
+other resampler paths 8         ``lane_shear[0]`` to ``lane_fraction[5][6]``      -20.1 ps
+peak finder           3         ``remainder[3]`` to ``remainder[15]``             -32.2 ps
+ports                 4         ``fit_ready`` to ``u_register_file.drop_count``   -17.7 ps
 SRAM read             0
-``feedback`` group    0         ``u_solver.term00[0]`` to ``p00[23]``           +32.0 ps
-===================== ========= =============================================== =====================
+``feedback`` group    0         ``u_solver.term00[0]`` to ``p00[23]``             +32.0 ps
+===================== ========= ================================================= =====================
 
 The class table and the report lines come from ``build/grade/layout/swap.rpt``;
 its worst path in a separate session (``grade/timing.tcl``) reads::
@@ -116,16 +116,16 @@ The detailed route finished in one attempt with no violation. The gate
 ``grade/timing_gate.py`` then read the extracted route in both modes at
 three corners, and the clock check ran on it (``build/grade/layout/route_check``):
 
-====== ====== ================= ================= ============================
-mode   corner setup (ECO timing) hold (ECO timing) hold, release 1.1 (ECO timing)
-====== ====== ================= ================= ============================
-func   SS     +2.1 ps           +20.0 ps          +21.7 ps
-func   TT     +112.0 ps         +11.9 ps          +11.8 ps
-func   FF     +166.0 ps         +7.2 ps           +7.3 ps
-shift  SS     +7,246.4 ps       +18.9 ps          +19.8 ps
-shift  TT     +7,450.1 ps       +11.9 ps          +11.8 ps
-shift  FF     +7,568.3 ps       +7.2 ps           +7.3 ps
-====== ====== ================= ================= ============================
+====== ====== ================== ================== ===============================
+mode   corner setup (ECO timing) hold (ECO timing)  hold, release 1.1 (ECO timing)
+====== ====== ================== ================== ===============================
+func   SS     +2.1 ps            +20.0 ps           +21.7 ps
+func   TT     +112.0 ps          +11.9 ps           +11.8 ps
+func   FF     +166.0 ps          +7.2 ps            +7.3 ps
+shift  SS     +7,246.4 ps        +18.9 ps           +19.8 ps
+shift  TT     +7,450.1 ps        +11.9 ps           +11.8 ps
+shift  FF     +7,568.3 ps        +7.2 ps            +7.3 ps
+====== ====== ================== ================== ===============================
 
 The clock check at SS gave 338.0 ps of worst insertion, 19.5 ps of skew, a
 308.1 ps mean and pixel-port registers from 280.5 to 331.1 ps, as on 1.1.
