@@ -422,8 +422,9 @@ derivative's flow now carry, and the check or run that covers it.
      - minor
      - The outline is derived from the 1.1 scan netlist's measured area
        (8,267.3 um2, 469 rows), with the row count capped at 470.
-     - the die-area goal of run compact-signoff-2 (27,097 um2) and the fault
-       that reads the 1.1 layout as the derivative's
+     - the die-area goal of run compact-signoff-2 (27,097 um2), and the
+       fault that reads the 1.1 layout as the derivative's and fails the
+       floorplan check's row cap and frozen core
    * - C5
      - The pins are placed for wire length, not in bit order, and the pin
        check compared with 1.1's table, so nothing held a claim that pins
@@ -446,3 +447,63 @@ derivative's flow now carry, and the check or run that covers it.
        placed netlist equal to 1.1's RTL.
      - the floorplan and scan check, the IR drop of runs compact-route-1
        (1.38% VDD) and compact-signoff-2, and ``make compact-ci``
+
+Spare-cell review
+-----------------
+
+The findings below concern the spare-cell section of the plan (the compact
+derivative laid out again with clusters of spare cells, release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A configuration named ``cuckoo_reg-spares`` that included the
+       derivative's limits passed the lock check with two items instead of
+       three, because the limits item judges only a locked limits file of the
+       configuration file's own name. The spare layout could have included
+       any limits, or none.
+     - serious
+     - The spare layout has its own locked limits,
+       ``signoff/cuckoo_reg_spares.limits.toml``, equal to the derivative's,
+       and its configuration includes them.
+     - the lock check of ``signoff/cuckoo_reg_spares.toml`` (3 of 3 items,
+       run spares-signoff-1 and ``make spares-ci``)
+   * - S2
+     - ``SDFHx1`` has only QN and no enable, and the spare flops stand on
+       ungated leaves, so a flop taken into use needs a mux and a clear
+       gate. A change of 30 gates and 4 flops then needs about 42 gates,
+       and three clusters of 15 cells held 36.
+     - serious
+     - Each cluster gained an ``AOI22``, an ``OAI22`` and two inverters (19
+       cells, 2.29 um2). The wrapping of a flop is stated, and three
+       clusters hold 48 gates.
+     - the spare check's inventory (39 clusters of 19 cells, 741 cells) on
+       the routed layout, in ``make spares-check-own``
+   * - S3
+     - The cell counts did not add up (15 cells in the table, 16 and 624 in
+       the text), so a spare check written from the text would fail on every
+       cluster.
+     - minor
+     - The counts are restated from the table: 19 cells a cluster, 741 in
+       all, 89.3 um2, a starting utilization of 65.40%.
+     - the spare check, and the spare step's printout of the utilization
+       with and without spares
+   * - S4
+     - A metal-only change was said to leave the clock as it was, but the
+       router also moves clock wires that it was not asked to route, and the
+       mean's window (300 to 320 ps routed) is narrower than one stage of the
+       delay chain, whose fine step is a cell swap that a metal-only change
+       cannot make.
+     - minor
+     - The spare layout's chain was sized from its own routed mean, aimed
+       within 5 ps of 310 ps, and a later metal-only change reruns the clock
+       check on its routed layout and lists its rerouted clock nets.
+     - the clock check on the spare layout (308.4 ps, runs spares-route-2
+       and spares-signoff-1); the later change is not part of release 1.4

@@ -578,3 +578,85 @@ one of 1,460 on ``clk``, all nine shifted without an error by ``make
 compact-check-own``, and 77 flops on ``cfg_clk``. The views of 1.3 were read
 back by the views check of ``make compact-check-own``, against the figures of
 run compact-signoff-2. The SRAM figures are estimates as above.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 is the compact derivative laid out again with 39 clusters of
+spare cells in the base layers, as the base for later metal-only changes. It
+takes release 1.3's place at the chip unchanged: the outline, the pins, their
+order, layers and shapes, the supply straps, the function, the scan chains'
+count and clocks, the port budgets and the interface latency rule are those
+of 1.3 above. Sign-off's frozen check found no change in ports, pins, pin
+order or outline against 1.3's routed DEF (run spares-signoff-1), and the
+abstract of ``views/1.4`` is byte-identical to that of ``views/1.3``, with
+the same obstructions. The timing models are new, because the cells and
+wires are. Every figure in this section is from run spares-signoff-1, the
+full sign-off of the layout of commit 96569ec under
+``signoff/cuckoo_reg_spares.toml``, or from ``make spares-check-own`` on the
+same layout.
+
+============ ============= ================ ==================== ===========
+corner       mean (ps)     worst (ps)       pixel ports (ps)     skew (ps)
+============ ============= ================ ==================== ===========
+SS           308.4         346.4            279.8 to 335.8       28.3
+TT           225.1         251.0            202.6 to 246.1       19.6
+FF           177.6         198.4            158.6 to 195.0       19.0
+rule at SS   310           at most 350      270 to 350           within 80
+============ ============= ================ ==================== ===========
+
+At SS the mean lies 1.6 ps below the shared 310 ps, 2.2 ps nearer than in
+1.3, and the worst insertion delay (the clock pins of reflected pair A) lies
+3.6 ps under its cap. A chip that takes 1.4 balances its top to these
+figures.
+
+======================================= =========== ===========
+figure                                  1.3         1.4
+======================================= =========== ===========
+power on the workload at TT (mW)        59.8        60.6
+of it, clock network (mW)               4.6         5.0
+of it, SRAMs, view and stated (mW)      37.3        37.3
+of it, leakage (mW)                     0.86        0.87
+static IR drop, VDD                     1.39%       1.42%
+static IR drop, VSS                     1.27%       1.26%
+standard-cell area (um2)                9,201.4     9,423.4
+wire length (um)                        421,775     432,628
+======================================= =========== ===========
+
+The worst drop lies at a clock buffer of the tree at (38.5, 76.4) um. The
+scan chains keep their ports and polarity. The ``clk`` spares lengthen the
+eight ``clk`` chains to seven of 1,476 flops and one of 1,471, and the
+``cfg_clk`` spares the ``cfg_clk`` chain to 81, all nine shifted without an
+error by ``make spares-check-own``.
+
+Spare table
+~~~~~~~~~~~
+
+``spares/spare_cells.csv`` lists every spare cell, one line a cell: its
+cluster, the cluster's region (``north_rR_cC`` in the north band,
+``gapN_K`` and ``channelN_K`` in the strips beside the SRAMs), the grid
+point, the instance name, kind and master, the lower-left corner in um, the
+orientation and, for a flop, its clock. It is written by the flow's spare
+step, and ``make spares-check-own`` fails when the committed table differs
+from the layout's. Instances are named ``spare_NN_KIND`` followed by an
+index (``spare_07_aoi1``), and each cluster's tie net ``spare_NN_low``. The
+flops of clusters 10 and 16 (north band, fifth column, middle and top rows)
+are on ``cfg_clk``, the other 37 clusters' on ``clk``.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change on 1.4 starts as an RTL patch in ``eco/``, synthesized as ECO 1
+was. Its changed cones are mapped onto free spares near their loads: a gate
+of the patch takes a spare of the same function, and a new register takes a
+spare flop, wrapped with a mux (``AOI22`` or ``OAI22`` with an inverter) for
+its enable and an ``OR2`` or ``NAND2`` into D for a synchronous clear, with
+QN as the output. Each input of a spare that the change uses is taken off the
+tie net and each output joined to its loads, by wiring alone, and the spare
+flop keeps its clock leaf and its place in the scan chain. The change's
+sign-off configuration keeps ``base_layers``, ports, pins, pin order,
+outline and clock tree in its ``[frozen]`` table, so that it adds, removes
+and moves no cell and no tree cell or sink. Because the router can still
+move clock wires near the change, the change reruns the clock check on its
+routed layout and lists the clock nets that it rerouted. No such change is
+part of release 1.4.

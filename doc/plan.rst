@@ -774,5 +774,120 @@ chains of 1,467 flops and one of 1,460 on ``clk``, and 77 flops on
 includes the derivative's locked limits, reads 1.1's design file and netlist
 and the derivative's layout, compares the committed views of ``views/1.3``
 with the built ones, and has no ``[frozen]`` table. Its fault reads the routed
-1.1 layout as the derivative's, which the floorplan check fails on its die
-area, since sign-off's goals check cannot catch a fault.
+1.1 layout as the derivative's, which the floorplan check fails on its core
+(222.048 by 138.780 um against the frozen 202.608 by 126.630 um) and its 514
+rows (capped at 470), since sign-off's goals check cannot catch a fault.
+
+Spare cells (release 1.4)
+-------------------------
+
+Once the slice is on masks, a logic change is cheap only if it can be made in
+metal, and that needs unused cells in the base layers near the change.
+Release 1.4 is the compact derivative laid out again with clusters of spare
+cells, as the base for later metal-only changes. Its function, RTL, netlist,
+testbench, outline, pins, limits and interface latency are those of release
+1.3, and its layout is made by the block's flow in ``build/spares`` with
+``spares/settings.tcl``, which reads the derivative's settings and adds the
+spare grid and its own delay chain. Releases 1.0 to 1.3 get no spares, since
+the grid setting (``spare_grid``) is empty by default.
+
+Cluster
+~~~~~~~
+
+A cluster holds 19 cells in kinds and sizes that the flow already uses, all
+LVT, in three rows of 2.862 um (2.29 um2):
+
+==================================== ====== ==========================================
+cell                                 count  use in a change
+==================================== ====== ==========================================
+``SDFHx1_ASAP7_75t_L`` (scan flop)   2      two bits of state
+``INVx1_ASAP7_75t_L``                4      polarity, and the select of a mux
+``NAND2x1``, ``NOR2x1``              2 each any small cone
+``AOI22x1``, ``OAI22x1``             2 each a 2:1 mux, such as a recirculating enable
+``AND2x2``, ``OR2x2``, ``XOR2x2``    1 each decode and compare
+``BUFx2_ASAP7_75t_L``                1      a long ECO net
+``TIELOx1_ASAP7_75t_L``              1      holds every input of the cluster
+==================================== ====== ==========================================
+
+The spare flop has only QN and no enable, and it stands on an ungated leaf.
+A flop taken into use with an enable and a synchronous clear therefore costs
+about three gates: a mux from an ``AOI22`` or ``OAI22`` with an inverter, and
+an ``OR2`` or ``NAND2`` into D (with QN as the output, forcing D to 1 clears
+the state). A cluster's 16 gates wrap its two flops and leave 10 for the
+change. The sizing case is a change of 30 gates and 4 flops in one region:
+with 12 gates to wrap the flops it needs 42 gates, and the three nearest
+clusters hold 48.
+
+Grid
+~~~~
+
+The grid is found from the floorplan's regions when the spares are created:
+the north band above the SRAM row, and the seven strips beside the SRAMs
+(the four gaps and the three pin channels). The north band takes three rows
+of six clusters at a pitch of 33.8 by 13.5 um, where the register port, fit
+queue, peak finder, solver and framing lie, and each strip three clusters at
+a pitch of 28 um. That gives 39 clusters and 741 cells, 89.3 um2, which is
+1.3% of the cells and 1.0% of the cell area. Every standard-cell site lies
+within 24.3 um (Manhattan) of a cluster's centre, against 30 um, and every
+point of the north band has a second cluster within 38.1 um, against 40 um,
+with the worst point at the band's north-west corner. The spare check
+measures both on the routed layout.
+
+Each cluster is placed right after global placement at the free legal sites
+nearest its grid point, away from taps and the SRAM halos, and fixed there,
+so that detailed placement legalizes the other cells around it. The largest
+shift from a grid point is 0.9 um, where a tap column stands. The tie-low
+cell holds every gate input and each flop's D, the gate outputs stay open,
+and the gates and tie nets are ``dont_touch``, out of reach of the repair
+steps. Their positions and kinds are written by the spare step and committed
+in ``spares/spare_cells.csv``, one line a cell. The starting utilization
+rises from 65.05% to 65.40%, as the spare step prints. The outline, the die
+and the SRAM row are those of 1.3, and the spare layout takes the
+derivative's global placement unchanged, so CI runs the shared stages once.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The spare flops stand on the clock from the start, so that a metal change
+never edits the tree. Those of the two clusters nearest the register port's
+registers (north band, fifth column, middle and top rows) are on
+``cfg_clk``, the other 74 on ``clk``. Their clock pins join the clock port's
+net ahead of every clock gate, so the tree builder puts them on ungated
+leaves and balances them. They are fixed in place but not ``dont_touch``,
+because the tree builder stops on a ``dont_touch`` sink. D is tied low, and
+scan input and enable are stitched like every other flop, so that a flop
+taken into use stays in full scan: the ``clk`` spares join the eight ``clk``
+chains (seven of 1,476 flops and one of 1,471) and the ``cfg_clk`` spares
+the ``cfg_clk`` chain (81 flops). In ``func`` a spare flop's output reaches
+only the next flop's scan input, so no spare can be observed, and the placed
+and final netlists are proved equal to release 1.1's RTL.
+
+The 78 spare flops add 0.6% to the ``clk`` sinks, but the tree builder made a
+different tree of them: 940 buffers where 1.3 had 1,084, with most leaves at
+16 sinks rather than 11 or 12, and a mean 9 ps earlier. The routed mean with
+the derivative's chain was 296.9 ps, so the chain was sized again from the
+spare layout's own routed mean, aimed within 5 ps of 310 ps so that a later
+change that reroutes clock wires near its spares keeps room on both sides.
+Four stages, a ``BUFx4`` at the pin and three ``BUFx2`` towards the root,
+give a routed mean of 308.4 ps, a worst insertion delay of 346.4 ps (at the
+clock pins of the reflected pair A), a skew of 28.3 ps and pixel-port
+registers from 279.8 to 335.8 ps. The tree's wider spread (registers from
+318.2 to 342.2 ps late at SS, against 321.0 to 336.6 ps in 1.3) leaves the
+insertion delay only 3.6 ps under its cap, and smaller leaves made it wider
+(``runs/spares.rst``).
+
+Sign-off
+~~~~~~~~
+
+The sign-off configuration ``signoff/cuckoo_reg_spares.toml`` (name
+``cuckoo_reg-spares``) includes its own locked limits, which are the
+derivative's under the configuration's file name, and reads 1.1's design
+file and netlist at 937.5 MHz. Its ``[frozen]`` table starts from 1.3's routed
+DEF and keeps ports, pins, pin order and outline, so that the chip takes 1.4
+in 1.3's place. Nothing else is kept, because the cells and wires are new. Its
+fault reads the routed 1.1 layout as 1.4's, which the frozen outline fails.
+The views are committed in ``views/1.4``. The project's own checks run on it
+as on 1.3 (``make spares-check-own``), and the spare check holds every
+cluster's inventory, position and orientation against the table, the grid's
+distances, the tied inputs and open outputs, the flops' clocks and their
+chains.

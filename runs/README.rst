@@ -69,6 +69,17 @@ release-1.3         d412485   clean clone,     +29.8      0         +8.5      0 
                               four signed
                               off, release
                               bars
+spares-place-1      n/a       placed           +6.1       0         n/a       0         n/a    8,357 cells  ``spares.rst``
+spares-route-1      n/a       routed, clock    +66.6      0         +6.7      0         0      25,656 core  ``spares.rst``
+                              check failed
+spares-route-2      96569ec   routed (two      +78.4      0         +7.6      0         0      25,656 core  ``spares.rst``
+                              chains)
+spares-route-3      n/a       routed (14, 12   +59.7,     0         +9.8,     0         0      25,656 core  ``spares.rst``
+                              sinks), clock    +56.2                +6.0
+                              check failed
+rebuild-spares      688f16e   clean clone,     n/a        n/a       n/a       n/a       n/a    n/a          ``rebuild-spares.rst``
+                              four views
+spares-signoff-1    96569ec   signed off       +83.2      0         +7.0      0         0      9,423 cells  ``spares.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
@@ -96,3 +107,10 @@ their overflow is given as 0; ``compact.rst`` gives the adjusted figures.
 compact-place-2 and compact-route-2 ran the derivative's settings with the
 density alone changed, and compact-route-1 to 3 ran settings that were
 changed before commit dc6f31a, as ``compact.rst`` says.
+The spares runs lay the same netlist out with the spare grid of
+``spares/settings.tcl``, from the derivative's global placement. Their
+placed and routed slack is the router's own figure, and their global routes
+went over the adjusted capacity only where free tracks remained.
+spares-route-2 gives the figures of the all-LVT chain that the settings
+name, and spares-route-1 and 3 ran settings that were changed before commit
+96569ec, as ``spares.rst`` says.
