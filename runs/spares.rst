@@ -193,6 +193,9 @@ and one spare flop taken out of its chain (``make spares-check-bad``)::
     FAIL
 
 Sign-off has no check that could catch those three faults, so the spare
-check's expected failure stands for them. The north band's second-cluster
-distance keeps only 1.9 um to its 40 um limit, at the band's north-west
-corner.
+check's expected failure stands for them. The spare check holds the number
+of clusters in each region but not their grid points, and the number of
+clusters on ``cfg_clk`` but not which ones. The table that it compares the
+positions with is written by the same step that placed the cells. The north
+band's second-cluster distance keeps only 1.9 um to its 40 um limit, at the
+band's north-west corner.
