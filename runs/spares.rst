@@ -92,8 +92,13 @@ router's setup / hold slack (ps)   +66.6 / +6.7    +78.4 / +7.6    +23.2 / +9.9
 The tree's arrivals spread wider than 1.3's (registers from 318.2 to
 342.2 ps late at SS, against 321.0 to 336.6 ps), and the latest sinks are the
 clock pins of reflected pair A (346.4 ps), so the insertion delay keeps only
-3.6 ps under its cap. The routed balance of the tree made one round on
-``clk``, which left the router's skew at 37.1 ps against 37.0 and was undone.
+3.6 ps under its cap. The SRAM clock pin stands as deep in the tree as a
+register does: the chain, the root buffer, three levels of the tree and the
+SRAM's own ``BUFx8``, which drives its 25.6 fF in 46.4 ps at SS, about what a
+register leaf takes. It is late because its branch is (OpenSTA on the
+routed netlist and its SPEF, the path into ``u_pair_a_odd``). The routed
+balance of the tree made one round on ``clk``, which left the router's skew
+at 37.1 ps against 37.0 and was undone.
 
 Run spares-route-3: smaller leaves (failed)
 -------------------------------------------
