@@ -80,6 +80,10 @@ spares-route-3      n/a       routed (14, 12   +59.7,     0         +9.8,     0 
 rebuild-spares      688f16e   clean clone,     n/a        n/a       n/a       n/a       n/a    n/a          ``rebuild-spares.rst``
                               four views
 spares-signoff-1    96569ec   signed off       +83.2      0         +7.0      0         0      9,423 cells  ``spares.rst``
+release-1.4         773349e   clean clone,     +83.2      0         +7.0      0         0      9,423 cells  ``release-1.4.rst``
+                              five signed
+                              off, release
+                              bars
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
