@@ -62,7 +62,8 @@ bits      field  content
 ========= ====== =============================================================
 [31:0]    offset fitted offset, signed, 16 fractional bits, pixels
 [63:32]   shear  fitted shear, signed, 16 fractional bits, pixels per 1,024
-[79:64]   line   number of the line, counted from 0 after ``rst_n``, wrapping
+[79:64]   line   number of the line, counted from 0 after ``rst_n``, wrapping;
+                 in release 1.5 from the swath start too (``SWATH_LINES``)
 [87:80]   mask   bit ``s`` set when segment ``s``'s shift was absorbed
 [88]      flag   valid drop in the line
 [89]      flag   early line start in the line
@@ -113,7 +114,8 @@ address register           access reset          content
 ======= ================== ====== ============== ======================================================
 0x00    ``ID``             RO     0x43520100 +   [31:8] design identifier 0x435201, [7:0] ``LAG_COUNT``
                                   ``LAG_COUNT``
-0x04    ``CONTROL``        RW     0x00000004     [3:0] ``SAMPLE_SHIFT``
+0x04    ``CONTROL``        RW     0x00000004     [3:0] ``SAMPLE_SHIFT``, [4] ``SWATH_LINES`` (release
+                                                 1.5, below)
 0x08    ``FORGET``         RW     0x0000FAE1     [16:0] forgetting factor, 16 fractional bits; the written
                                                  word, unsigned, is clamped to [0x08000, 0x10000]
                                                  (0.98 at reset)
@@ -133,9 +135,10 @@ address register           access reset          content
                                                  (record bits 64 to 95)
 ======= ================== ====== ============== ======================================================
 
-These are the registers of release 1.1. In release 1.0, ``FIT_SHEAR`` gave the
-shear of the last record written or dropped, like ``FIT_OFFSET``, and 0x30 read
-0.
+These are the registers of release 1.1, which releases 1.2 to 1.4 keep, with
+the bit that release 1.5 adds. In release 1.0, ``FIT_SHEAR`` gave the shear of
+the last record written or dropped, like ``FIT_OFFSET``, and 0x30 read 0.
+Releases 1.0 to 1.4 read ``CONTROL`` bit 4 as 0 and ignore a write to it.
 
 ``STATUS`` bits:
 
@@ -157,6 +160,63 @@ such a write, the flag stays set. A line's flags are set in ``STATUS`` by the
 time its record enters the queue. ``LINE_COUNT`` increments in the cycle after
 a line is accepted, ``ERROR_COUNT`` when a flagged line ends, and the offset
 behind ``FIT_OFFSET`` and ``DROP_COUNT`` when the record is written or dropped.
+
+Line numbers from the swath start (release 1.5)
+-----------------------------------------------
+
+``CONTROL`` bit 4, ``SWATH_LINES``, is read and written with ``SAMPLE_SHIFT``.
+``rst_n`` clears it, and ``cfg_rst_n`` does not change it. Software finds the
+feature by writing the bit and reading it back, since releases 1.0 to 1.4 read
+it as 0.
+
+Like ``SAMPLE_SHIFT`` and the other fields that shape a line, the bit is
+sampled for each accepted line at the line's acceptance edge: the rising
+``clk`` edge that ends the cycle after the one in which the line's first beat
+is at the inputs. A register write takes effect at the edge that ends its
+access cycle. A ``CONTROL`` write that takes effect before the acceptance edge
+applies to the line, and one that takes effect at the acceptance edge or later
+applies from the next accepted line, for both fields alike.
+
+Every accepted line gets a number, which its record carries in bits 64 to 79.
+The first line accepted after ``rst_n`` is numbered 0, and every later line
+takes the number of the accepted line before it plus 1, wrapping at 16 bits,
+except a line that starts a swath (record bit 92 set, from
+``trans_in_swath_start`` on its first beat) and samples ``SWATH_LINES`` as 1,
+which is numbered 0. While the bit has not been set since ``rst_n``, every line
+is numbered as in releases 1.1 to 1.4. A clear of the bit does not restore that
+count: later lines go on from the last number until the next ``rst_n``.
+``LINE_COUNT`` counts every accepted line since ``rst_n`` whatever the bit, and
+is then the absolute count. A line that is not accepted (a line start inside
+an accepted line) has no number and changes none.
+
+============================================== ================================================
+case (``SWATH_LINES`` in release 1.5)          outcome
+============================================== ================================================
+a ``CONTROL`` write that takes effect before   the line samples the new ``SAMPLE_SHIFT`` and
+a swath start's acceptance edge                ``SWATH_LINES``
+a ``CONTROL`` write that takes effect at the   the line samples the old values, and the next
+acceptance edge or in the cycles after it      accepted line the new ones
+a swath start that samples the bit as 1,       numbered 0; the lines after it 1, 2 and so on
+followed by ordinary lines
+two or more swath starts back to back, each    each numbered 0, and the line after the last 1
+sampling the bit as 1
+a swath start that samples the bit as 0        the number before it plus 1
+a line without a swath start that samples the  the number before it plus 1
+bit as 1
+the bit cleared after a swath start            later lines go on from the last number, not
+                                               from ``LINE_COUNT``
+a swath start in a flagged line (valid drop,   numbered 0; the line's flags and means-only flag
+early line start or mark mismatch)             are set as in any flagged line
+a swath start whose record is dropped at a     the record is dropped; the next line's record
+full queue                                     carries 1, so the swath's first number is known
+``rst_n`` with the bit set, in mid-traffic     clears the bit and the numbering: the next
+                                               accepted line is numbered 0 and later ones
+                                               count on from it, as in release 1.4
+``cfg_rst_n`` with the bit set, in             the bit and the numbering are unchanged; a
+mid-traffic                                    ``CONTROL`` write that it cuts is carried out whole
+                                               (both fields) or not at all
+the number reaching 0xFFFF                     the next line is numbered 0
+============================================== ================================================
 
 Reading a fit record
 --------------------
