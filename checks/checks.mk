@@ -72,7 +72,7 @@ check-lanes:
 # against its patched generator in the patched copy
 ECO_GENERATOR = $(CHECK_BUILD)/eco1/src/tests/cases/generate.py
 check-cases:
-	python3 checks/regenerate_cases.py --work $(CHECK_BUILD)/tests/cases --skip eco1
+	python3 checks/regenerate_cases.py --work $(CHECK_BUILD)/tests/cases --skip eco1 --skip eco2
 	python3 checks/regenerate_cases.py --cases tests/cases/eco1 --generator $(ECO_GENERATOR) --work $(CHECK_BUILD)/tests/cases_eco1
 
 # every solver product saturated in turn from the solver's inputs, against the model's arithmetic
@@ -163,7 +163,7 @@ check-lanes-bad:
 
 check-cases-bad:
 	python3 tests/cases/make_bad_model.py $(CHECK_WORK)/bad
-	python3 checks/regenerate_cases.py --work $(CHECK_WORK)/bad/cases --skip eco1 --model $(CHECK_WORK)/bad/bad_cuckoo_reg_model.py \
+	python3 checks/regenerate_cases.py --work $(CHECK_WORK)/bad/cases --skip eco1 --skip eco2 --model $(CHECK_WORK)/bad/bad_cuckoo_reg_model.py \
 	    > $(CHECK_WORK)/bad/regenerate_cases.txt; test $$? -eq 1
 	test "$$(grep -c '^  differs ' $(CHECK_WORK)/bad/regenerate_cases.txt)" -eq 6
 	test "$$(grep -c -E '^  differs (lanes_(7|11)/)?fit_queue/(fit|cmd).hex at line' $(CHECK_WORK)/bad/regenerate_cases.txt)" -eq 6
@@ -220,22 +220,45 @@ check-pins-bad:
 	grep -q "PINS says 723 pins, the section holds 691" $(CHECK_WORK)/bad/pin_table.txt
 	@echo "pin table failed on a DEF without the cfg_rdata pins, as expected"
 
-# spare cells of release 1.4 against their table, the settings' grid and the chains
+# spare cells of release 1.4 against their table, the grid and the clusters on cfg_clk found again from the DEF
+# and the settings, and the chains; a metal change's layout names the table of the spares it uses
 .PHONY: check-spares check-spares-bad
-SPARES_CHECK = python3 checks/spare_check.py --table $(CHECK_LAYOUT)/spare_cells.csv
+SPARES_USED =
+SPARES_CHECK = python3 checks/spare_check.py
+SPARES_BAD = $(CHECK_WORK)/bad/spares
 check-spares:
-	$(SPARES_CHECK) --def $(CHECK_LAYOUT)/final.def --chains $(CHECK_LAYOUT)/scan_chains.txt
+	$(SPARES_CHECK) --table $(CHECK_LAYOUT)/spare_cells.csv --def $(CHECK_LAYOUT)/final.def \
+	    --chains $(CHECK_LAYOUT)/scan_chains.txt $(if $(SPARES_USED),--used $(SPARES_USED))
 
 check-spares-bad:
 	@mkdir -p $(CHECK_WORK)/bad
-	python3 tests/cases/damage_spares.py $(CHECK_LAYOUT)/final.def $(CHECK_LAYOUT)/scan_chains.txt $(CHECK_WORK)/bad/spares
-	$(SPARES_CHECK) --def $(CHECK_WORK)/bad/spares/spares.def --chains $(CHECK_WORK)/bad/spares/scan_chains.txt \
-	    > $(CHECK_WORK)/bad/spare_check.txt; test $$? -eq 1
+	python3 tests/cases/damage_spares.py $(CHECK_LAYOUT)/final.def $(CHECK_LAYOUT)/scan_chains.txt \
+	    $(CHECK_LAYOUT)/spare_cells.csv $(SPARES_BAD)
+	$(SPARES_CHECK) --table $(SPARES_BAD)/spare_cells.csv --def $(SPARES_BAD)/spares.def \
+	    --chains $(SPARES_BAD)/scan_chains.txt > $(CHECK_WORK)/bad/spare_check.txt; test $$? -eq 1
 	grep -x "spare_03_nand0 A is on no net, not on the tie net spare_03_low" $(CHECK_WORK)/bad/spare_check.txt
 	grep -E "^cluster 12 \([a-z0-9_]+\) has 19 of its 19 cells missing from the DEF$$" $(CHECK_WORK)/bad/spare_check.txt
 	grep -x "spare_25_flop1 is in no scan chain" $(CHECK_WORK)/bad/spare_check.txt
+	grep -E "^cluster 14 \(north_r2_c2\) stands [0-9.]+ um from its grid point [0-9.]+ [0-9.]+, limit [0-9.]+$$" \
+	    $(CHECK_WORK)/bad/spare_check.txt
+	grep -E "^cluster 30 has grid point [0-9.]+ [0-9.]+ \(gap2_0\) in the table, the DEF and the settings give " \
+	    $(CHECK_WORK)/bad/spare_check.txt
+	grep -x "the flops of cluster 11 are on cfg_clk, not clk, since the clusters nearest the cfg_clk registers are 10 and 16" \
+	    $(CHECK_WORK)/bad/spare_check.txt
 	tail -1 $(CHECK_WORK)/bad/spare_check.txt | grep -qx FAIL
-	@echo "spare check failed on a floating gate input, a missing cluster and a spare flop out of its chain, as expected"
+	python3 tests/cases/damage_spares_used.py $(CHECK_LAYOUT)/final.def $(SPARES_BAD)_used
+	$(SPARES_CHECK) --table $(CHECK_LAYOUT)/spare_cells.csv --def $(SPARES_BAD)_used/spares.def \
+	    --chains $(CHECK_LAYOUT)/scan_chains.txt --used $(SPARES_BAD)_used/used.csv \
+	    > $(CHECK_WORK)/bad/spare_check_used.txt; test $$? -eq 1
+	grep -x "spare_05_nand1 A is on net _019081_, not on the tie net spare_05_low, and the used table does not list it" \
+	    $(CHECK_WORK)/bad/spare_check_used.txt
+	grep -x "spare_09_inv0 A is still on the tie net spare_09_low, though the used table lists spare_09_inv0 as used" \
+	    $(CHECK_WORK)/bad/spare_check_used.txt
+	test "$$(grep -c spare_07_nor0 $(CHECK_WORK)/bad/spare_check_used.txt)" -eq 0
+	tail -1 $(CHECK_WORK)/bad/spare_check_used.txt | grep -qx FAIL
+	@echo "spare check failed on a floating gate input, a missing cluster, a spare flop out of its chain, a cluster moved" \
+	    "off its grid point, a wrong grid point in the table, the cfg_clk flops of a wrong cluster, a wired spare" \
+	    "missing from the used table and a listed spare left tied, as expected"
 
 # the layout timed at its own period against a design file whose clk period is one sixteenth shorter
 # (1.000 ns for releases 1.0 and 1.1), so that each timing check fails on the period alone

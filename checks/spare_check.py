@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import fnmatch
 import math
 import os
 import re
@@ -14,9 +15,10 @@ from floorplan_check import tcl_list
 SITE_LIMIT = 30.0
 BAND_LIMIT = 40.0
 BAND_STEP = 0.135
-SETTINGS_NAMES = ["spare_grid", "spare_cluster", "spare_port_clock_clusters", "cell_lefs", "sram_master",
-                  "chain_clocks", "core_chain_count", "scan_enable_port"]
+SETTINGS_NAMES = ["spare_grid", "spare_cluster", "spare_cluster_rows", "spare_port_clock_clusters", "cell_lefs",
+                  "sram_master", "sram_pairs", "tap_cell", "chain_clocks", "core_chain_count", "scan_enable_port"]
 TABLE_COLUMNS = ["cluster", "region", "target_x", "target_y", "cell", "kind", "master", "x", "y", "orient", "clock"]
+USED_COLUMNS = ["cell", "master", "cluster", "use"]
 # the table gives the database's orientations, the DEF its own
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 BUFFER = re.compile(r"(BUF|HB)")
@@ -170,6 +172,30 @@ def read_table(path):
     return rows
 
 
+def read_used(path):
+    with open(path, newline="") as table:
+        lines = table.readlines()
+    if not lines or not lines[0].startswith("#"):
+        raise Unreadable(f"{path}: the first line is not a comment naming the table's generator")
+    reader = csv.reader(line for line in lines if not line.startswith("#"))
+    header = next(reader, None)
+    if header != USED_COLUMNS:
+        raise Unreadable(f"{path}: header {header}, expected {','.join(USED_COLUMNS)}")
+    used = {}
+    for number, fields in enumerate(reader, 2):
+        if len(fields) != len(USED_COLUMNS) or not fields[3].strip():
+            raise Unreadable(f"{path}: row {number} not read: {','.join(fields)}")
+        row = dict(zip(USED_COLUMNS, fields))
+        try:
+            row["cluster"] = int(row["cluster"])
+        except ValueError:
+            raise Unreadable(f"{path}: row {number} not read: {','.join(fields)}")
+        if row["cell"] in used:
+            raise Unreadable(f"{path}: {row['cell']} is listed twice")
+        used[row["cell"]] = row
+    return used
+
+
 def read_chains(path):
     chains = []
     for number, line in enumerate(open(path), 1):
@@ -239,6 +265,28 @@ class Netlist:
             return driver, passed, None
         return None, passed, "is on a loop of buffers"
 
+    # the clock port behind a clock pin, through any driver's CLK or A input, as the spare step finds it
+    def clock_port(self, member):
+        for _ in range(100):
+            net = self.layout["pin_net"].get(member)
+            if net is None:
+                return None
+            ports = [pin for inst, pin in self.layout["nets"][net] if inst == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [other for other in self.layout["nets"][net] if self.direction(other) == "OUTPUT"]
+            if len(drivers) != 1:
+                return None
+            inst = drivers[0][0]
+            pins = self.master(inst)["pins"]
+            if "CLK" in pins:
+                member = (inst, "CLK")
+            elif "A" in pins:
+                member = (inst, "A")
+            else:
+                return None
+        return None
+
     # the pins that a pin's net reaches through buffers
     def sinks(self, member, seen=None):
         seen = seen if seen is not None else set()
@@ -256,6 +304,53 @@ class Netlist:
             else:
                 reached.append(other)
         return reached
+
+
+def tcl_round(value):
+    return math.floor(value + 0.5)
+
+
+# the grid points of the spare step, in database units and in its order of clusters: the north band's rows
+# and columns, then each strip from west to east; a strip east of a pair's western SRAM is that pair's channel
+def grid_points(core, srams, channel_names, grid):
+    west, south, east, north = core
+    sram_top = max(box[3] for box in srams)
+    points = []
+    rows, columns = int(grid["north_rows"]), int(grid["north_columns"])
+    for row in range(rows):
+        for column in range(columns):
+            x = west + (column + 0.5) * (east - west) / columns
+            y = sram_top + (row + 0.5) * (north - sram_top) / rows
+            points.append((f"north_r{row}_c{column}", tcl_round(x), tcl_round(y)))
+    strip_west = west
+    previous = None
+    counts = Counter()
+    for box in sorted(srams) + [(east, 0, east, 0, "")]:
+        strip = "channel" if previous and previous[4] in channel_names else "gap"
+        name = f"{strip}{counts[strip]}"
+        counts[strip] += 1
+        # integer division, as the spare step's Tcl does on database units
+        x = (strip_west + box[0]) // 2
+        strip_count = int(grid["strip_clusters"])
+        for k in range(strip_count):
+            y = south + (k + 0.5) * (sram_top - south) / strip_count
+            points.append((f"{name}_{k}", x, tcl_round(y)))
+        strip_west = box[2]
+        previous = box
+    return points
+
+
+# the cluster's width in database units: its cells shared out over the rows, widest first, each to the row
+# least filled
+def cluster_width(words, macros, rows, units):
+    widths = []
+    for master, count in zip(words[1::3], words[2::3]):
+        widths += [round(macros[master]["size"][0] * units)] * int(count)
+    filled = [0] * rows
+    for width in sorted(widths, reverse=True):
+        least = filled.index(min(filled))
+        filled[least] += width
+    return max(filled)
 
 
 def lower_envelope(vees):
@@ -320,6 +415,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--used", help="table of the spares that a metal change uses")
     args = parser.parse_args()
 
     try:
@@ -328,6 +424,7 @@ def main():
         table = read_table(args.table)
         layout = read_def(args.def_file)
         chains = read_chains(args.chains)
+        used = read_used(args.used) if args.used else None
         unknown = sorted({c["master"] for c in layout["components"].values() if c["master"] not in macros})
         if unknown:
             raise Unreadable(f"no LEF macro for {', '.join(unknown[:5])}")
@@ -463,6 +560,72 @@ def main():
         if len(clusters) != sum(expected.values()):
             failures.append(f"the table lists {len(clusters)} clusters, the grid gives {sum(expected.values())}")
 
+    # grid points again from the core, the SRAMs and their pairs, against the table's targets
+    points = []
+    sram_boxes = []
+    for name, component in components.items():
+        if component["master"] != sram_master or component["x"] is None:
+            continue
+        width, height = macros[sram_master]["size"]
+        if component["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        sram_boxes.append((component["x"], component["y"], component["x"] + round(width * units),
+                           component["y"] + round(height * units), name))
+    channel_names = set()
+    paired = []
+    for pair in tcl_list(settings["sram_pairs"]):
+        for position, pattern in enumerate(tcl_list(pair)):
+            found = [box[4] for box in sram_boxes if fnmatch.fnmatchcase(box[4], pattern)]
+            if len(found) != 1:
+                failures.append(f"SRAM pattern {pattern} matches {len(found)} instances of {sram_master}")
+            elif position == 0:
+                channel_names.add(found[0])
+            paired += found
+    if sorted(paired) != sorted(box[4] for box in sram_boxes):
+        failures.append(f"the SRAM pairs {' '.join(paired)} do not cover the instances of {sram_master}")
+    if sram_boxes and layout["rows"] and grid:
+        core_units = [math.inf, math.inf, -math.inf, -math.inf]
+        for site, x, y, count_x, count_y, step_x, step_y in layout["rows"]:
+            width, height = (round(size * units) for size in sites[site])
+            core_units = [min(core_units[0], x), min(core_units[1], y),
+                          max(core_units[2], x + (count_x - 1) * step_x + width),
+                          max(core_units[3], y + (count_y - 1) * step_y + height)]
+        points = grid_points(core_units, sram_boxes, channel_names, grid)
+    matched = 0
+    for index, cells in sorted(clusters.items()) if points else []:
+        if not 0 <= index < len(points):
+            failures.append(f"cluster {index} is not among the {len(points)} grid points")
+            continue
+        region, x, y = points[index]
+        for row in cells:
+            if (row["region"], round(row["target_x"] * units), round(row["target_y"] * units)) != (region, x, y):
+                failures.append(f"cluster {index} has grid point {row['target_x']:.3f} {row['target_y']:.3f} "
+                                f"({row['region']}) in the table, the DEF and the settings give "
+                                f"{x / units:.3f} {y / units:.3f} ({region})")
+                break
+        else:
+            matched += 1
+
+    # the search starts from the sites that centre a cluster on its grid point, at most half a site and half a
+    # row off, and takes the nearest place where no cell meets a fixed cell. Near the grid points the only fixed
+    # cells are taps, in columns farther apart than a cluster is wide, and a shift of half the cluster's width
+    # and a tap's width clears a column, so the nearest free place is no farther.
+    shift_limit = worst_shift = None
+    if points and inventory:
+        site_width, row_height = sites[layout["rows"][0][0]]
+        width = cluster_width(words, macros, int(settings["spare_cluster_rows"]), units) / units
+        shift_limit = site_width / 2 + row_height / 2 + width / 2 + macros[settings["tap_cell"]]["size"][0]
+        for index, (centre_x, centre_y) in sorted(centres.items()):
+            if not 0 <= index < len(points):
+                continue
+            region, x, y = points[index]
+            shift = abs(centre_x - x / units) + abs(centre_y - y / units)
+            if worst_shift is None or shift > worst_shift[0]:
+                worst_shift = (shift, index)
+            if shift > shift_limit + 1e-9:
+                failures.append(f"cluster {index} ({region}) stands {shift:.2f} um from its grid point "
+                                f"{x / units:.3f} {y / units:.3f}, limit {shift_limit:.2f}")
+
     # distances
     site_worst = band_worst = (None, None)
     if centres and layout["rows"]:
@@ -481,6 +644,7 @@ def main():
     # tie-low cells hold the inputs, gate outputs stay open
     flops = [row for row in table if row["cell"] in present
              and any(pin["use"] == "CLOCK" for pin in macros[row["master"]]["pins"].values())]
+    unused = "" if used is None else ", and the used table does not list it"
     for index, cells in sorted(clusters.items()):
         cluster_cells = {row["cell"] for row in cells}
         here = [row for row in cells if row["cell"] in present]
@@ -492,6 +656,8 @@ def main():
             failures.append(f"cluster {index} has {len(ties)} tie cells in the DEF")
             continue
         tie = ties[0]["cell"]
+        if used is not None and tie in used:
+            failures.append(f"{tie} is the tie cell of cluster {index}, which the used table lists as used")
         tie_net = layout["pin_net"].get((tie, signal_pins(macros[ties[0]["master"]], "OUTPUT")[0]))
         if tie_net is None:
             failures.append(f"{tie} drives no net")
@@ -505,28 +671,53 @@ def main():
             cell = row["cell"]
             macro = macros[row["master"]]
             sequential = row in flops
+            listed = used is not None and cell in used
             for pin in (["D"] if sequential else signal_pins(macro, "INPUT")):
                 net = layout["pin_net"].get((cell, pin))
-                if net is None or net != tie_net:
+                if listed and (net is None or net == tie_net):
+                    failures.append(f"{cell} {pin} is {'still on the tie net ' + net if net else 'on no net'}, "
+                                    f"though the used table lists {cell} as used")
+                elif not listed and (net is None or net != tie_net):
                     failures.append(f"{cell} {pin} is on {f'net {net}' if net else 'no net'}, "
-                                    f"not on the tie net {tie_net or 'of ' + tie}")
-            if sequential:
+                                    f"not on the tie net {tie_net or 'of ' + tie}{unused}")
+            if sequential or listed:
                 continue
             for pin in signal_pins(macro, "OUTPUT"):
                 net = layout["pin_net"].get((cell, pin))
                 if net is not None and len(layout["nets"][net]) > 1:
-                    failures.append(f"{cell} {pin} drives net {net} with {len(layout['nets'][net]) - 1} other pins")
+                    failures.append(f"{cell} {pin} drives net {net} with {len(layout['nets'][net]) - 1} other pins"
+                                    f"{unused}")
+
+    # the clusters nearest the centre of the port clock's registers, as the spare step chose them before the
+    # spare flops existed
+    core_clock, port_clock = tcl_list(settings["chain_clocks"])
+    port_count = int(settings["spare_port_clock_clusters"])
+    registers = [(component["x"], component["y"]) for name, component in components.items()
+                 if not name.startswith("spare_") and component["x"] is not None
+                 and macros[component["master"]]["pins"].get("CLK", {}).get("use") == "CLOCK"
+                 and netlist.clock_port((name, "CLK")) == port_clock]
+    port_clusters = register_centre = None
+    if not registers:
+        failures.append(f"no register on {port_clock} in the DEF to choose the {port_clock} clusters by")
+    elif len(points) > port_count:
+        register_centre = (sum(x for x, _ in registers) / len(registers), sum(y for _, y in registers) / len(registers))
+        distances = [abs(x - register_centre[0]) + abs(y - register_centre[1]) for _, x, y in points]
+        nearest = sorted(range(len(points)), key=lambda index: distances[index])
+        port_clusters = sorted(nearest[:port_count])
+        margin = (distances[nearest[port_count]] - distances[nearest[port_count - 1]]) / units
 
     # flop clocks and scan enable
-    core_clock, port_clock = tcl_list(settings["chain_clocks"])
     cluster_clocks = {}
+    flop_ports = {}
     for row in flops:
         cell, clock = row["cell"], row["clock"]
         cluster_clocks.setdefault(row["cluster"], set()).add(clock)
+        end, passed, problem = netlist.source((cell, "CLK"), inverters=True)
+        if end and end[0] == "PIN":
+            flop_ports.setdefault(row["cluster"], set()).add(end[1])
         if clock not in (core_clock, port_clock):
             failures.append(f"{cell} has clock '{clock}' in the table")
             continue
-        end, passed, problem = netlist.source((cell, "CLK"), inverters=True)
         if problem:
             failures.append(f"{cell} CLK {problem}")
         elif end != ("PIN", clock):
@@ -543,9 +734,15 @@ def main():
     for index, clocks in sorted(cluster_clocks.items()):
         if len(clocks) > 1:
             failures.append(f"the flops of cluster {index} are on {' and '.join(sorted(clocks))}")
-    if len(on_port) != int(settings["spare_port_clock_clusters"]):
+    if len(on_port) != port_count:
         failures.append(f"{len(on_port)} clusters have their flops on {port_clock}, "
                         f"the settings give {settings['spare_port_clock_clusters']}")
+    for index, ports in sorted(flop_ports.items()) if port_clusters is not None else []:
+        expected = port_clock if index in port_clusters else core_clock
+        if ports != {expected}:
+            failures.append(f"the flops of cluster {index} are on {' and '.join(sorted(ports))}, not {expected}, "
+                            f"since the clusters nearest the {port_clock} registers are "
+                            f"{' and '.join(str(index) for index in port_clusters)}")
     if not flops:
         failures.append("no spare flops in the DEF")
 
@@ -581,20 +778,38 @@ def main():
             failures.append(f"{cell} SI {problem or 'comes from ' + describe(end)}, not {describe(expected)} "
                             f"through buffers (chain {index}, position {position})")
             continue
+        # a used flop's output also drives the change's loads
         reached = netlist.sinks((cell, "QN"))
+        listed = used is not None and cell in used
         if position + 1 < len(members):
-            good = reached == [(members[position + 1], "SI")]
+            good = (members[position + 1], "SI") in reached if listed else reached == [(members[position + 1], "SI")]
             target = f"{members[position + 1]} SI"
         else:
-            gate = reached[0][0] if len(reached) == 1 and reached[0][0] != "PIN" else None
-            outputs = signal_pins(netlist.master(gate), "OUTPUT") if gate else []
-            good = len(outputs) == 1 and netlist.sinks((gate, outputs[0])) == [("PIN", chain["out"])]
+            gates = [sink[0] for sink in reached if sink[0] != "PIN"] if listed or len(reached) == 1 else []
+            good = False
+            for gate in gates:
+                outputs = signal_pins(netlist.master(gate), "OUTPUT")
+                good = good or len(outputs) == 1 and netlist.sinks((gate, outputs[0])) == [("PIN", chain["out"])]
             target = f"the output gate of port {chain['out']}"
         if not good:
             failures.append(f"{cell} QN reaches {', '.join(describe(sink) for sink in reached) or 'nothing'}, "
-                            f"not only {target} (chain {index}, position {position})")
+                            f"not {'' if listed else 'only '}{target} (chain {index}, position {position})")
             continue
         stitched += 1
+
+    # spares that a metal change uses
+    if used is not None:
+        spare_rows = {row["cell"]: row for row in table}
+        for cell, entry in sorted(used.items()):
+            row = spare_rows.get(cell)
+            if row is None:
+                failures.append(f"{cell} of the used table is not in the spare table")
+                continue
+            if cell not in components:
+                failures.append(f"{cell} of the used table is not in the DEF")
+            if (entry["master"], entry["cluster"]) != (row["master"], row["cluster"]):
+                failures.append(f"{cell} is {entry['master']} of cluster {entry['cluster']} in the used table, "
+                                f"{row['master']} of cluster {row['cluster']} in the spare table")
 
     # summary
     area = sum(macros[row["master"]]["size"][0] * macros[row["master"]]["size"][1] for row in present.values())
@@ -615,8 +830,27 @@ def main():
     for clock in (core_clock, port_clock):
         print(f"  {'flops on ' + clock:<34} {flop_clocks[clock]:>8}")
     print(f"  {'flops in chains':<34} {stitched:>8}   of {len(flops)}")
-    print(f"distances are Manhattan, from the centre of a site (or a north band point) to the centre of a cluster's "
-          f"cell bounding box; the north band on lines {BAND_STEP} um apart")
+    print(f"  {'grid points as in the table':<34} {matched:>8}   of {len(points)} from the DEF and the settings")
+    if worst_shift is not None:
+        print(f"  {'largest shift from a grid point':<34} {worst_shift[0]:>8.2f}   um, limit {shift_limit:.2f}, "
+              f"cluster {worst_shift[1]}")
+    if port_clusters is not None:
+        print(f"  {'clusters on ' + port_clock:<34} {' '.join(str(index) for index in port_clusters):>8}   "
+              f"nearest the centre {register_centre[0] / units:.3f} {register_centre[1] / units:.3f} of "
+              f"{len(registers)} registers, the next {margin:.2f} um farther")
+    if used is not None:
+        used_flops = {cell for cell in used if cell in present and present[cell] in flops}
+        print(f"  {'spares used':<34} {len(used):>8}   of {len(present)}, {len(used_flops)} of them flops, "
+              f"table {args.used}")
+        by_cluster = {}
+        for cell, entry in used.items():
+            by_cluster.setdefault(present[cell]["cluster"] if cell in present else entry["cluster"], []).append(cell)
+        for index, cells in sorted(by_cluster.items()):
+            flop_count = len(used_flops.intersection(cells))
+            region = clusters[index][0]["region"] if index in clusters else "not in the table"
+            print(f"    cluster {index:<3} {region:<21} {len(cells) - flop_count:>8} gates {flop_count:>3} flops")
+    print(f"distances are Manhattan, from the centre of a site (or a north band point, or a grid point) to the centre "
+          f"of a cluster's cell bounding box; the north band on lines {BAND_STEP} um apart")
     for failure in failures:
         print(failure)
     print("FAIL" if failures else "PASS")

@@ -890,4 +890,15 @@ The views are committed in ``views/1.4``. The project's own checks run on it
 as on 1.3 (``make spares-check-own``), and the spare check holds every
 cluster's inventory, position and orientation against the table, the grid's
 distances, the tied inputs and open outputs, the flops' clocks and their
-chains.
+chains. It also finds the grid points and the two ``cfg_clk`` clusters again
+from the routed DEF and the settings, as the spare step does, and fails a
+cluster whose grid point differs from the table's, whose centre lies more than
+1.70 um from its grid point, or whose flops are on the other clock. The bound
+is half a site and half a row of rounding plus half the cluster's width and a
+tap's width, which is as far as a tap column can push a cluster.
+
+A metal change on 1.4 is checked with a table of the spares that it uses
+(``SPARES_USED``). Every input of a listed spare must have left its tie net,
+and a listed flop must keep its clock and its place in the chain. A spare
+that is not listed is held as on 1.4, so one that was wired without a line
+in the table fails.

@@ -198,9 +198,11 @@ and one spare flop taken out of its chain (``make spares-check-bad``)::
     FAIL
 
 Sign-off has no check that could catch those three faults, so the spare
-check's expected failure stands for them. The spare check holds the number
-of clusters in each region but not their grid points, and the number of
-clusters on ``cfg_clk`` but not which ones. The table that it compares the
+check's expected failure stands for them. Since run spares-check-1 the spare
+check also finds each cluster's grid point and the two ``cfg_clk`` clusters
+again from the routed DEF and the settings, and on this layout it read all 39
+grid points as in the table, a largest shift of 0.90 um against its 1.70 um
+bound, and clusters 10 and 16 on ``cfg_clk``. The table that it compares the
 positions with is written by the same step that placed the cells. The north
 band's second-cluster distance keeps only 1.9 um to its 40 um limit, at the
 band's north-west corner.
