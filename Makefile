@@ -224,6 +224,8 @@ signoff: gds
 check-own check-cases check-cases-bad: eco-sources
 
 include eco/eco1.mk
+include eco/eco2.mk
+include eco/eco2_bench.mk
 include grade/grade.mk
 include compact/compact.mk
 include spares/spares.mk

@@ -186,7 +186,7 @@ which is numbered 0. While the bit has not been set since ``rst_n``, every line
 is numbered as in releases 1.1 to 1.4. A clear of the bit does not restore that
 count: later lines go on from the last number until the next ``rst_n``.
 ``LINE_COUNT`` counts every accepted line since ``rst_n`` whatever the bit, and
-is then the absolute count. A line that is not accepted (a line start inside
+stays the absolute count. A line that is not accepted (a line start inside
 an accepted line) has no number and changes none.
 
 ============================================== ================================================
@@ -207,8 +207,10 @@ the bit cleared after a swath start            later lines go on from the last n
                                                from ``LINE_COUNT``
 a swath start in a flagged line (valid drop,   numbered 0; the line's flags and means-only flag
 early line start or mark mismatch)             are set as in any flagged line
-a swath start whose record is dropped at a     the record is dropped; the next line's record
-full queue                                     carries 1, so the swath's first number is known
+a swath start whose record is dropped at a     the record is dropped; the line after it is
+full queue                                     numbered 1 unless it starts a swath itself, so
+                                               a later record still gives its place in the
+                                               swath
 ``rst_n`` with the bit set, in mid-traffic     clears the bit and the numbering: the next
                                                accepted line is numbered 0 and later ones
                                                count on from it, as in release 1.4
@@ -227,7 +229,7 @@ written to the queue or dropped, and in the same ``clk`` cycle captures that
 record's shear and bits 64 to 95. The later reads return the captured values,
 so the three words always come from one record, however many records arrive
 between the accesses. The line number tells which line the record belongs
-to. The captured values change only at the next ``FIT_OFFSET`` read.
+to, or with ``SWATH_LINES`` set which line of its swath. The captured values change only at the next ``FIT_OFFSET`` read.
 
 The access of a request is carried out in one ``clk`` cycle, the access
 cycle. When no other access is in progress and ``rst_n`` is high, the access

@@ -1,0 +1,108 @@
+# ECO 2 on the routed layout of release 1.4: the copy of the sources with ECO 1 and ECO 2 applied, its
+# synthesis (the netlist that equivalence compares with), and the metal-only stages on the spare layout
+ECO2_DIR = $(BUILD_DIR)/eco2
+ECO2_SOURCES = $(ECO2_DIR)/src
+ECO2_LAYOUT = $(ECO2_DIR)/layout
+ECO2_PATCH = eco/eco2.patch
+ECO2_NETLIST = $(ECO2_DIR)/synth/$(DESIGN).v
+
+STAMP_FILES_eco2_sources = $(ECO_PATCH) $(ECO2_PATCH) eco/design_file.py design.json $(RTL_FILES) \
+    $(wildcard model/*.py tb/*.sv) $(ECO_TEST_GENERATOR)
+
+.PHONY: eco2-sources eco2-synth eco2-function
+eco2-sources: $(ECO2_DIR)/design.json
+eco2-synth: $(ECO2_NETLIST)
+
+# both patches are applied in turn to a copy of the files that they change
+$(ECO2_DIR)/design.json: $(call stamp,eco2_sources)
+	@rm -rf $(ECO2_SOURCES)
+	@mkdir -p $(ECO2_SOURCES)/tests/cases
+	cp -r rtl model tb design.json $(ECO2_SOURCES)/
+	cp $(ECO_TEST_GENERATOR) $(ECO2_SOURCES)/tests/cases/
+	patch -p1 -s -d $(ECO2_SOURCES) < $(ECO_PATCH)
+	patch -p1 -s -d $(ECO2_SOURCES) < $(ECO2_PATCH)
+	python3 eco/design_file.py $(ECO2_SOURCES)/design.json $(ECO2_SOURCES) > $@.new
+	mv $@.new $@
+
+# the copy's RTL, synthesized with the script and settings of release 1.0
+STAMP_FILES_eco2_rtl = $(sort $(wildcard $(ECO2_SOURCES)/rtl/*.sv))
+$(call stamp,eco2_rtl): $(ECO2_DIR)/design.json
+$(ECO2_NETLIST): $(call stamp,eco2_rtl) $(call stamp,synthesis)
+	@rm -rf $(ECO2_DIR)/synth
+	@mkdir -p $(ECO2_DIR)/synth/rtl
+	cp $$(python3 eco/design_file.py --rtl $(ECO2_SOURCES)/design.json $(ECO2_SOURCES)) $(ECO2_DIR)/synth/rtl/
+	$(SYNTH) $(SYNTH_SCRIPT) $(ECO2_DIR)/synth $(THREADS) constraints/func.sdc \
+	    $$(python3 eco/design_file.py --rtl-in $(ECO2_DIR)/synth/rtl $(ECO2_SOURCES)/design.json $(ECO2_SOURCES)) \
+	    > $(ECO2_DIR)/synth/synth.log 2>&1 || (tail -20 $(ECO2_DIR)/synth/synth.log; exit 1)
+	@cat $(ECO2_DIR)/synth/cells.rpt
+
+# sign-off of the patched copy's RTL and bench
+eco2-function: $(ECO2_DIR)/design.json
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(ECO2_DIR)/signoff/function
+
+# stages on the routed database of release 1.4, each from the database of the one before
+SPARES_FINAL = $(BUILD_DIR)/spares/layout/final.odb
+ECO2_ENV = ECO2_START=$(SPARES_FINAL) ECO2_LAYOUT=$(ECO2_LAYOUT)
+ECO2_USED = eco/eco2_spares.csv
+STAMP_FILES_eco2_edit = flow/setup.tcl flow/settings.tcl eco/eco2_edit.tcl
+STAMP_FILES_eco2_route = $(wildcard eco/eco2_route*.tcl eco/eco2_wires.py)
+STAMP_FILES_eco2_finish = eco/eco2_finish.tcl
+
+.PHONY: eco2-edit eco2-route eco2-gds eco2-views eco2-signoff eco2-check-own eco2-table
+eco2-edit: $(ECO2_LAYOUT)/edit.odb
+eco2-route: $(ECO2_LAYOUT)/route.odb
+eco2-gds: $(ECO2_LAYOUT)/final.gds
+eco2: eco2-gds
+
+# 1.4's routed database, built by its own stages where it is missing
+$(SPARES_FINAL):
+	$(MAKE) --no-print-directory spares-route
+
+$(ECO2_LAYOUT)/edit.odb: $(SPARES_FINAL) $(call stamp,eco2_edit)
+	@mkdir -p $(ECO2_LAYOUT)
+	$(ECO2_ENV) $(PNR) -log $(ECO2_LAYOUT)/edit.log eco/eco2_edit.tcl > /dev/null || (tail -20 $(ECO2_LAYOUT)/edit.log; exit 1)
+	@grep "^eco2 edit:" $(ECO2_LAYOUT)/edit.log
+
+$(ECO2_LAYOUT)/route.odb: $(ECO2_LAYOUT)/edit.odb $(call stamp,eco2_route)
+	$(ECO2_ENV) $(PNR) -log $(ECO2_LAYOUT)/route.log eco/eco2_route.tcl > /dev/null || (tail -20 $(ECO2_LAYOUT)/route.log; exit 1)
+	@grep "^eco2 route:" $(ECO2_LAYOUT)/route.log
+
+# the scan chains and the spare table are 1.4's: no cell moved, and the used spare flops keep their chains
+$(ECO2_LAYOUT)/final.odb: $(ECO2_LAYOUT)/route.odb $(call stamp,eco2_finish)
+	cp $(BUILD_DIR)/spares/layout/scan_chains.txt $(BUILD_DIR)/spares/layout/spare_cells.csv $(ECO2_LAYOUT)/
+	$(ECO2_ENV) $(PNR) -log $(ECO2_LAYOUT)/finish.log eco/eco2_finish.tcl > /dev/null || (tail -20 $(ECO2_LAYOUT)/finish.log; exit 1)
+	@head -3 $(ECO2_LAYOUT)/final.rpt
+
+$(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.odb $(call stamp,gds_merge)
+	python3 flow/gds_merge.py $(ECO2_LAYOUT)/final.def $@
+
+eco2-views: $(ECO2_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory -f flow/views.mk BUILD_DIR=$(ECO2_DIR) views
+
+eco2-signoff: eco2-views
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --out $(ECO2_DIR)/signoff/full
+
+# the committed table of the spares that the change uses, as the edit writes it
+eco2-table: eco2-edit
+	cp $(ECO2_LAYOUT)/used_spares.csv $(ECO2_USED)
+
+# the project's own checks of the ECO's layout, with the spare layout's settings and the ECO's limits: the
+# layout checks, the spare check with the table of used spares, that table against the one that the edit
+# wrote, and the route's own record of the wires from V5 up and of the clock nets it rerouted
+ECO2_CHECK_MAKE = $(MAKE) --no-print-directory -f checks/checks.mk BUILD_DIR=$(ECO2_DIR) \
+    CHECK_DESIGN=$(ECO2_DIR)/design.json CHECK_NETLIST=$(ECO2_NETLIST) LAYOUT_SETTINGS=$(SPARES_SETTINGS) \
+    CHECK_LIMITS=signoff/$(DESIGN)_eco2.limits.toml SPARES_USED=$(ECO2_USED)
+eco2-check-own: $(ECO2_NETLIST)
+	@failed=""; for target in check-layout check-spares; do $(ECO2_CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
+	cmp $(ECO2_USED) $(ECO2_LAYOUT)/used_spares.csv || failed="$$failed used-spares-table"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
+
+# expected failure of the spare check on the ECO's layout, with the table of used spares left out
+.PHONY: eco2-check-bad
+eco2-check-bad:
+	@mkdir -p $(ECO2_DIR)/checks/bad
+	$(ECO2_CHECK_MAKE) SPARES_USED= check-spares > $(ECO2_DIR)/checks/bad/spare_check.txt 2>&1; test $$? -ne 0
+	grep -q "^spare_17_nor0 A is on net .*, not on the tie net spare_17_low" $(ECO2_DIR)/checks/bad/spare_check.txt
+	tail -1 $(ECO2_DIR)/checks/bad/spare_check.txt | grep -qx FAIL
+	@echo "spare check failed on the ECO's layout without its table of used spares, as expected"
