@@ -192,10 +192,11 @@ function:
 # global placement with its own checks, the equivalence of its netlist with the RTL, the early sign-off of the
 # placed design, the expected failures of the floorplan check and the regeneration check, the RTL checks of
 # ECO 1's patched copy, and the sign-off of that copy's RTL and bench at the 1.0 GHz grade's clk period with
-# its runs at more cfg_clk phases and their expected failure, then the compact derivative and the spare layout:
-# their locked limits, flow through global placement (and spare creation), equivalence and early sign-off
+# its runs at more cfg_clk phases and their expected failure, the sign-off of ECO 2's patched copy's bench with
+# all its runs and expected outputs, then the compact derivative and the spare layout: their locked limits, flow
+# through global placement (and spare creation), equivalence and early sign-off
 ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad eco-function grade-function \
-    grade-phases grade-phases-bad derivatives-ci
+    grade-phases grade-phases-bad eco2-ci derivatives-ci
 
 # the spare layout goes on from the derivative's global placement, and the two then run side by side
 .PHONY: derivatives-ci

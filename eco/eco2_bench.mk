@@ -58,3 +58,10 @@ eco2-check-cases-bad: $(ECO2_DIR)/design.json
 	! grep -v -E '^Files tests/cases/eco1/[a-z_]+/(fit|cmd|records).hex and .* differ$$' $(ECO2_CASES_WORK)/bad/eco1_diff.txt
 	grep -q "/gaps/records.hex" $(ECO2_CASES_WORK)/bad/eco1_diff.txt
 	@echo "swath_lines differed with a swath start numbered 1, and $$(grep -c . $(ECO2_CASES_WORK)/bad/eco1_diff.txt) files of release 1.1 with the count restarted at every swath start, as expected"
+
+# every landing: the locked limits, design file and bench of the patched copy, all runs of release 1.1 and
+# 1.5 on its RTL, its expected outputs against their generator, and the expected failures of both
+.PHONY: eco2-ci
+eco2-ci: $(ECO2_DIR)/design.json
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/signoff/ci
+	$(MAKE) --no-print-directory eco2-regression eco2-regression-bad eco2-check-cases eco2-check-cases-bad
