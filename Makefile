@@ -205,8 +205,9 @@ derivatives-ci: compact-global-place
 
 # outside CI: the whole flow to GDS, the full sign-off and the project's own checks, first of release 1.0,
 # then of ECO 1 on its routed database, then of the 1.0 GHz grade on ECO 1's, with the expected failure of
-# the grade's routed-timing gate, then of the compact derivative laid out anew from ECO 1's netlist, and last
-# of the spare layout, which goes on from the derivative's global placement
+# the grade's routed-timing gate, then of the compact derivative laid out anew from ECO 1's netlist, of the
+# spare layout, which goes on from the derivative's global placement, and last of ECO 2 on the spare layout's
+# routed database, with the expected failures of its own checks
 signoff: gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
 	$(MAKE) check-own
@@ -220,6 +221,9 @@ signoff: gds
 	$(MAKE) spares-signoff
 	$(MAKE) spares-check-own
 	$(MAKE) spares-check-bad
+	$(MAKE) eco2-signoff
+	$(MAKE) eco2-check-own
+	$(MAKE) eco2-check-bad
 
 # the expected outputs of the patched copy are regenerated with the copy's own generator
 check-own check-cases check-cases-bad: eco-sources

@@ -46,10 +46,10 @@ SPARES_FINAL = $(BUILD_DIR)/spares/layout/final.odb
 ECO2_ENV = ECO2_START=$(SPARES_FINAL) ECO2_LAYOUT=$(ECO2_LAYOUT)
 ECO2_USED = eco/eco2_spares.csv
 STAMP_FILES_eco2_edit = flow/setup.tcl flow/settings.tcl eco/eco2_edit.tcl
-STAMP_FILES_eco2_route = $(wildcard eco/eco2_route*.tcl eco/eco2_wires.py)
+STAMP_FILES_eco2_route = eco/eco2_route.tcl eco/eco2_route_database.tcl $(FLOW_STEP_DIR)/eco2_route_steps.tcl eco/eco2_wires.py
 STAMP_FILES_eco2_finish = eco/eco2_finish.tcl
 
-.PHONY: eco2-edit eco2-route eco2-gds eco2-views eco2-signoff eco2-check-own eco2-table
+.PHONY: eco2 eco2-edit eco2-route eco2-gds eco2-views eco2-signoff eco2-check-own eco2-table
 eco2-edit: $(ECO2_LAYOUT)/edit.odb
 eco2-route: $(ECO2_LAYOUT)/route.odb
 eco2-gds: $(ECO2_LAYOUT)/final.gds
@@ -64,9 +64,13 @@ $(ECO2_LAYOUT)/edit.odb: $(SPARES_FINAL) $(call stamp,eco2_edit)
 	$(ECO2_ENV) $(PNR) -log $(ECO2_LAYOUT)/edit.log eco/eco2_edit.tcl > /dev/null || (tail -20 $(ECO2_LAYOUT)/edit.log; exit 1)
 	@grep "^eco2 edit:" $(ECO2_LAYOUT)/edit.log
 
+# the touched nets routed in a session of their own, with every other net held, then the result read back
+# into a database and checked
 $(ECO2_LAYOUT)/route.odb: $(ECO2_LAYOUT)/edit.odb $(call stamp,eco2_route)
 	$(ECO2_ENV) $(PNR) -log $(ECO2_LAYOUT)/route.log eco/eco2_route.tcl > /dev/null || (tail -20 $(ECO2_LAYOUT)/route.log; exit 1)
-	@grep "^eco2 route:" $(ECO2_LAYOUT)/route.log
+	$(ECO2_ENV) $(PNR) -log $(ECO2_LAYOUT)/route_database.log eco/eco2_route_database.tcl > /dev/null \
+	    || (tail -20 $(ECO2_LAYOUT)/route_database.log; exit 1)
+	@grep -h "^eco route:" $(ECO2_LAYOUT)/route.log $(ECO2_LAYOUT)/route_database.log
 
 # the scan chains and the spare table are 1.4's: no cell moved, and the used spare flops keep their chains
 $(ECO2_LAYOUT)/final.odb: $(ECO2_LAYOUT)/route.odb $(call stamp,eco2_finish)
@@ -93,16 +97,42 @@ eco2-table: eco2-edit
 ECO2_CHECK_MAKE = $(MAKE) --no-print-directory -f checks/checks.mk BUILD_DIR=$(ECO2_DIR) \
     CHECK_DESIGN=$(ECO2_DIR)/design.json CHECK_NETLIST=$(ECO2_NETLIST) LAYOUT_SETTINGS=$(SPARES_SETTINGS) \
     CHECK_LIMITS=signoff/$(DESIGN)_eco2.limits.toml SPARES_USED=$(ECO2_USED)
+ECO2_CLOCK_NETS = python3 eco/clock_nets.py $(BUILD_DIR)/spares/layout/final.def
 eco2-check-own: $(ECO2_NETLIST)
 	@failed=""; for target in check-layout check-spares; do $(ECO2_CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
 	cmp $(ECO2_USED) $(ECO2_LAYOUT)/used_spares.csv || failed="$$failed used-spares-table"; \
+	$(ECO2_CLOCK_NETS) $(ECO2_LAYOUT)/final.def --rerouted $(ECO2_LAYOUT)/rerouted_nets.txt || failed="$$failed clock-nets"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
 
-# expected failure of the spare check on the ECO's layout, with the table of used spares left out
+# expected failures on the ECO's layout: the spare check without the table of used spares, and the clock
+# net listing with one clock wire moved
 .PHONY: eco2-check-bad
+ECO2_BAD = $(ECO2_DIR)/checks/bad
 eco2-check-bad:
-	@mkdir -p $(ECO2_DIR)/checks/bad
-	$(ECO2_CHECK_MAKE) SPARES_USED= check-spares > $(ECO2_DIR)/checks/bad/spare_check.txt 2>&1; test $$? -ne 0
-	grep -q "^spare_17_nor0 A is on net .*, not on the tie net spare_17_low" $(ECO2_DIR)/checks/bad/spare_check.txt
-	tail -1 $(ECO2_DIR)/checks/bad/spare_check.txt | grep -qx FAIL
-	@echo "spare check failed on the ECO's layout without its table of used spares, as expected"
+	@mkdir -p $(ECO2_BAD)
+	$(ECO2_CHECK_MAKE) SPARES_USED= check-spares > $(ECO2_BAD)/spare_check.txt 2>&1; test $$? -ne 0
+	grep -q "^spare_17_nor0 A is on net .*, not on the tie net spare_17_low" $(ECO2_BAD)/spare_check.txt
+	grep -qx FAIL $(ECO2_BAD)/spare_check.txt
+	python3 tests/cases/damage_clock_wire.py $(ECO2_LAYOUT)/final.def $(ECO2_BAD)/clock_wire.def clknet_leaf_315_clk
+	$(ECO2_CLOCK_NETS) $(ECO2_BAD)/clock_wire.def --rerouted $(ECO2_LAYOUT)/rerouted_nets.txt \
+	    > $(ECO2_BAD)/clock_nets.txt; test $$? -eq 1
+	grep -qx "clock nets whose wiring differs: 1: clknet_leaf_315_clk" $(ECO2_BAD)/clock_nets.txt
+	@echo "the spare check failed without the table of used spares, and the clock net listing on a moved clock wire, as expected"
+
+# picture of the change's area: the used spares and the new nets' wires
+.PHONY: eco2-picture
+eco2-picture: doc/images/eco2.png
+doc/images/eco2.png: $(ECO2_LAYOUT)/final.odb eco/eco2_picture.tcl $(ECO2_USED)
+	@mkdir -p $(ECO2_DIR)/pictures
+	@rm -f $@
+	PICTURE_DEF=$(ECO2_LAYOUT)/final.def PICTURE_USED=$(ECO2_USED) PICTURE_SMALL=$@ $(DRAW) eco/eco2_picture.tcl \
+	    > $(ECO2_DIR)/pictures/eco2.log 2>&1 || (tail -20 $(ECO2_DIR)/pictures/eco2.log; exit 1)
+	@test -s $@ || (tail -20 $(ECO2_DIR)/pictures/eco2.log; exit 1)
+
+# the committed abstract and timing models of release 1.5
+ECO2_VIEWS_COMMITTED = views/1.5
+.PHONY: eco2-views-commit
+eco2-views-commit: eco2-views
+	@mkdir -p $(ECO2_VIEWS_COMMITTED)
+	cp $(ECO2_DIR)/views/$(DESIGN).lef $(foreach corner,SS TT FF,$(ECO2_DIR)/views/$(DESIGN)_$(corner).lib) \
+	    $(ECO2_VIEWS_COMMITTED)/

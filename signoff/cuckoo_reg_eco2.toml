@@ -78,6 +78,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the first trial that closed (run eco2-route-3) rerouted 31 nets: the 11 new nets, 16 that gained pins and 9 that
+# lost a branch, 5 of them both, with a few nets' margin for a later repair
+[[goal]]
+figure = "nets_rerouted"
+max = 36
+
 # release 1.4's routed layout read as release 1.5's must fail equivalence with the patched RTL
 [[fault]]
 name = "release_1_4_layout"
