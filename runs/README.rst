@@ -84,6 +84,15 @@ release-1.4         773349e   clean clone,     +83.2      0         +7.0      0 
                               five signed
                               off, release
                               bars
+eco2-edit-1         n/a       edited           n/a        n/a       n/a       n/a       n/a    9,423 cells  ``eco2.rst``
+eco2-route-1        n/a       route stopped    n/a        n/a       n/a       0         2      9,423 cells  ``eco2.rst``
+                              (min. area)
+eco2-route-2        n/a       routed, pins     n/a        n/a       n/a       0         0      9,423 cells  ``eco2.rst``
+                              left open
+eco2-route-3        5a625ed   routed, GDS      +78.4      0         +7.6      0         0      9,423 cells  ``eco2.rst``
+eco2-signoff-1      5a625ed   sign-off, views  +83.2      0         +7.0      0         0      9,423 cells  ``eco2.rst``
+                              not committed
+eco2-signoff-2      5a625ed   signed off       +83.2      0         +7.0      0         0      9,423 cells  ``eco2.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
@@ -118,3 +127,10 @@ went over the adjusted capacity only where free tracks remained.
 spares-route-2 gives the figures of the all-LVT chain that the settings
 name, and spares-route-1 and 3 ran settings that were changed before commit
 96569ec, as ``spares.rst`` says.
+The eco2 runs are ECO 2's stages on the routed layout of release 1.4, so the
+area column is the unchanged cell area. eco2-route-3's slack is the finish
+stage's own figure on its extraction, and its DRC count the router's check
+of the whole layout (the four dead ends of the listed stubs aside).
+eco2-route-1 and 2 ran route stages that were changed before commit 5a625ed,
+as ``eco2.rst`` says, and eco2-signoff-2 is the full sign-off with
+``--record`` of the same layout, byte for byte, as eco2-signoff-1.

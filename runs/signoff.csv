@@ -63,6 +63,22 @@ cuckoo_reg-eco1,setup_slack_ns,0.039498
 cuckoo_reg-eco1,synth_cells,47330
 cuckoo_reg-eco1,timed_endpoints,49639
 cuckoo_reg-eco1,wire_length_um,460089
+cuckoo_reg-eco2,bench_cycles,5904
+cuckoo_reg-eco2,bench_latency_cycles,312
+cuckoo_reg-eco2,bench_pixels_per_cycle,8
+cuckoo_reg-eco2,cell_area_um2,9423.37
+cuckoo_reg-eco2,core_area_um2,25656.3
+cuckoo_reg-eco2,die_area_um2,27097.2
+cuckoo_reg-eco2,excepted_endpoints,994
+cuckoo_reg-eco2,exceptions,16
+cuckoo_reg-eco2,hold_slack_ns,0.007008
+cuckoo_reg-eco2,max_delays_ns,11.0667
+cuckoo_reg-eco2,period_ns,1.06667
+cuckoo_reg-eco2,power_mw,60.564
+cuckoo_reg-eco2,setup_slack_ns,0.083192
+cuckoo_reg-eco2,synth_cells,47530
+cuckoo_reg-eco2,timed_endpoints,49799
+cuckoo_reg-eco2,wire_length_um,432987
 cuckoo_reg-spares,bench_cycles,5904
 cuckoo_reg-spares,bench_latency_cycles,312
 cuckoo_reg-spares,bench_pixels_per_cycle,8
