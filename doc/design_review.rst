@@ -507,3 +507,92 @@ derivative laid out again with clusters of spare cells, release 1.4).
        check on its routed layout and lists its rerouted clock nets.
      - the clock check on the spare layout (308.4 ps, runs spares-route-2
        and spares-signoff-1); the later change is not part of release 1.4
+
+ECO 2 review
+------------
+
+The findings below concern the plan's section on ECO 2 (line numbers from
+the swath start, release 1.5, a metal-only change on the spare layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Mapping the resynthesized cones of the changed registers onto spares
+       needed about a hundred cells, most of kinds that no spare is, because
+       every bit of ``line_count`` and ``current_line`` reads the new bit.
+     - serious
+     - The gate-level patch is written by hand against 1.4's netlist at the
+       registers' pins and the gates in front of them, as a mapping table
+       spare by spare, and proved by equivalence against the resynthesized
+       RTL. It takes 11 gates and 2 flops of clusters 16 and 17.
+     - sign-off's equiv and frozen checks on the ECO's layout (run
+       eco2-signoff-2), the mapping in ``eco/eco2_edit.tcl`` and
+       ``runs/eco2.rst``
+   * - N2
+     - Driving the number into the count's adder reloaded the count in every
+       cycle of a swath's first line, numbering its lines 0, 0, 1, 2.
+     - serious
+     - The patch clears and sets ``line_count`` through its reset gating and
+       holds off ``current_line``'s load, both only in the cycle of a
+       clearing acceptance, and never touches the adder's inputs.
+     - ``+test=swath_lines +seed=13`` (a swath start then lines, three swath
+       starts back to back), on the RTL and on both netlists in sign-off's
+       gatesim (run eco2-signoff-2)
+   * - N3
+     - The bit was read two cycles after the rest of the line's
+       configuration, so a ``CONTROL`` write in that window split between
+       two lines.
+     - serious
+     - The bit is sampled with the line's configuration at acceptance, in a
+       second spare flop, which the solver reads.
+     - ``+test=swath_lines +seed=13``, ``CONTROL`` writes whose access cycle
+       is each cycle from one before to three after a swath start's
+       acceptance, checked by the bench to land as planned
+   * - N4
+     - The specification said that with the bit clear every line is
+       numbered as in 1.1, though a clear continues from the last number.
+     - serious
+     - Numbering equals 1.1's only while the bit has not been set since
+       ``rst_n``; a clear continues from the last number, and
+       ``LINE_COUNT`` stays the absolute count (interface specification).
+     - ``+test=swath_lines +seed=13`` (set, swath start, clear, with
+       ``LINE_COUNT`` read), against the model
+   * - N5
+     - Rerouting a touched net whole removed its V5 and M6 segments, and the
+       fallback of opening M6 failed ``frozen`` while V5 and M6 stayed in
+       ``layers``.
+     - serious
+     - Only the touched nets are routed, on M2 to M5, with every other net
+       held as special wires, a touched net's wiring above M5 held and its
+       147 shapes from V5 up listed and checked. A removed branch under a
+       kept V5 via ends in that via's M5 landing. No branch needed M6.
+     - sign-off's frozen check with ``layers`` V5 to M9 (14 of 14), the
+       rerouted-net goal (31, at most 36), ``upper_shapes.rpt`` and the
+       route stage's checks (runs eco2-route-3 and eco2-signoff-2)
+   * - N6
+     - The spare check would fail the ECO's layout, whose used spares are off
+       their tie nets and drive loads.
+     - minor
+     - The edit writes the table of used spares, committed as
+       ``eco/eco2_spares.csv``; the spare check holds every other spare as
+       before and also checks each cluster's grid point and the
+       ``cfg_clk`` clusters.
+     - ``make eco2-check-own`` (13 of 741 spares used) and ``make
+       eco2-check-bad``, ``make spares-check-bad``
+   * - N7
+     - The spares are ``dont_touch``, so the router's hold repair cannot use
+       them.
+     - minor
+     - Hold would be mended by the script's own rewiring through spare
+       buffers and inverter pairs. None was needed: the worst hold on a new
+       path is +54.5 ps at FF.
+     - hold at SS, TT and FF in sign-off (+20.4, +13.4, +7.0 ps, as on 1.4,
+       run eco2-signoff-2) and the finish stage's report of each new net
+

@@ -647,8 +647,10 @@ Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A change on 1.4 starts as an RTL patch in ``eco/``, synthesized as ECO 1
-was. Its changed cones are mapped onto free spares near their loads: a gate
-of the patch takes a spare of the same function, and a new register takes a
+was. The resynthesized cones are seldom made of the spares' kinds, so the
+gate-level change is written by hand against 1.4's netlist at the pins of the
+registers that change, and proved equal to the resynthesized RTL, as ECO 2's
+is. Each gate takes a free spare near its loads, and a new register takes a
 spare flop, wrapped with a mux (``AOI22`` or ``OAI22`` with an inverter) for
 its enable and an ``OR2`` or ``NAND2`` into D for a synchronous clear, with
 QN as the output. Each input of a spare that the change uses is taken off the
@@ -658,5 +660,43 @@ sign-off configuration keeps ``base_layers``, ports, pins, pin order,
 outline and clock tree in its ``[frozen]`` table, so that it adds, removes
 and moves no cell and no tree cell or sink. Because the router can still
 move clock wires near the change, the change reruns the clock check on its
-routed layout and lists the clock nets that it rerouted. No such change is
-part of release 1.4.
+routed layout and lists the clock nets that it rerouted. ECO 2 (release
+1.5, below) is the first such change.
+
+Line numbers from the swath start (release 1.5)
+-----------------------------------------------
+
+Release 1.5 is release 1.4 with ECO 2, a metal-only change: ``CONTROL`` bit
+4 (``SWATH_LINES``) numbers the fit records' lines from the swath start. For
+the chip nothing changes. The outline, the pins, their order, layers and
+shapes, the supply straps, the cells, the fill, the clock tree, the scan
+chains and the wires from V5 upward are those of 1.4, and the abstract of
+``views/1.5`` is byte-identical to that of ``views/1.4``. Sign-off's frozen
+check found no change in base layers, ports, pins, pin order, outline, clock
+tree or the layers V5 to M9 against 1.4's routed DEF, and no cell added,
+removed or moved (run eco2-signoff-2). The timing models are written again
+from the changed layout. Compared line by line with 1.4's, the SS and TT
+models have the same tables, whose values differ by at most 2.2 and 1.4 ps;
+the FF model is 6 lines shorter and was not compared value by value. The 31
+rerouted nets are signal nets inside the block, none of them a clock net or
+a port net, and the clock latency table of 1.4 above holds for 1.5
+unchanged (``make eco2-check-own``).
+
+For software, ``CONTROL`` reads and writes one more bit, which resets to 0,
+so a driver written for 1.4 that writes ``CONTROL`` with bit 4 clear sees
+1.4's behaviour. A driver finds the feature by writing bit 4 and reading it
+back. With the bit set, a line that starts a swath is numbered 0 in its
+record, and a record's line number is its place in the swath. A record
+dropped at a full queue no longer loses the swath's numbering, because the
+lines after it count on from the swath start. ``LINE_COUNT`` stays the count
+of all lines since ``rst_n``, and clearing the bit does not bring the records
+back to that count: only ``rst_n`` does. The bit takes effect for a line
+with the rest of the line's configuration, so a ``CONTROL`` write between
+lines changes both fields for the same next line. The interface
+specification, section "Line numbers from the swath start", gives the cases
+where requests meet.
+
+The spares that the change uses are listed in ``eco/eco2_spares.csv``. Clusters 16 and 17 gave 11 gates and 2 flops and
+keep 25 unused cells, and the other 37 clusters are untouched. A later change on 1.5 takes the spare table of
+1.4 and this list together.
+

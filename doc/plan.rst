@@ -902,3 +902,147 @@ A metal change on 1.4 is checked with a table of the spares that it uses
 and a listed flop must keep its clock and its place in the chain. A spare
 that is not listed is held as on 1.4, so one that was wired without a line
 in the table fails.
+
+Line numbers from the swath start (release 1.5)
+-----------------------------------------------
+
+The swath controller places each fit record in its swath by the record's line
+number. Up to release 1.4 the number counts from ``rst_n``, so the controller
+has to keep the number of each swath's first line, and loses it when that
+line's record is dropped at a full queue. Release 1.5 adds ``CONTROL`` bit 4,
+``SWATH_LINES``, with which a line that starts a swath is numbered 0 and the
+lines after it count on from there. The rule, its sampling at line
+acceptance and every case where requests meet on the bit are given in the
+interface specification, section "Line numbers from the swath start". With
+the bit never set, 1.5 numbers every line as 1.4 does.
+
+Release 1.5 is a metal-only change (ECO 2) on release 1.4's routed database.
+The cells, the fill, the clock tree, the pins and the wires from V5 upward
+stay as they are, and the change is built from 1.4's spare cells and new
+wires on M1 to M5 alone.
+
+RTL
+~~~
+
+The RTL change is the patch ``eco/eco2.patch``, which make applies after ECO
+1's patch to a copy of the sources in ``build/eco2/src``, because 1.4 carries
+1.1's function. ``register_file`` gains the bit and its read-back.
+``line_framing`` samples it at acceptance into the line's configuration
+(``tracked_swath_lines``), as it does ``SAMPLE_SHIFT`` and the other fields,
+so that one ``CONTROL`` write reaches a line whole or not at all. ``solver``
+takes 0 as the line's number at its line acceptance when the sampled bit and
+the line's swath mark are both set, and ``line_count`` otherwise. That number
+goes to ``current_line``, and ``line_count`` becomes the number plus 1. The
+sampled copy has no reset, like the rest of the line's configuration, since
+the solver reads it only at a line acceptance, which always follows the
+framing's acceptance of the same line.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+No tool derives a metal-only patch, and the changed cones of the
+resynthesized RTL cannot be copied onto spares as ECO 1's were. Synthesis
+folds the count's enable into its adder as a carry, and the line-number logic
+alone came to about a hundred cells, most of kinds that no spare is. The
+patch is therefore written by hand against 1.4's netlist, at the pins of the
+registers that change and of the gates just in front of them, and proved
+equal to the resynthesized RTL by sign-off's equivalence check. It never
+touches the inputs of the count's adder, which also form the count's hold
+path: driving the number 0 into them would reload the count in every cycle
+of a swath's first line, since the swath mark stays until the next
+acceptance, and number a swath's lines 0, 0, 1, 2.
+
+In 1.4's netlist every ``current_line`` bit is loaded through a 2:1 gate
+(``AO32`` or ``OAI22``, or an ``OAI21`` for bit 0) whose select is the
+solver's line acceptance or its complement. The patch gates that select
+rather than each data bit: a ``NOR2`` makes the load that a swath start
+holds off (acceptance and not the select), an inverter its complement, and
+the ten ``AO32`` and five ``OAI22`` gates take them in place of the
+acceptance. A bit whose load is held off and whose hold term is closed by
+the acceptance loads 0. The plan of the change put a gate in each bit's data
+input instead (16 gates). Both give the same next state, and one gate for
+all sixteen bits leaves the spares of the north band for later changes.
+
+``line_count`` is cleared through the synchronous-reset gating that
+synthesis left in front of each bit. Bits 1, 2, 3, 5, 7, 8, 10 and 11 read
+the reset's active-low net, which the patch replaces with a net that is also
+low in a clearing acceptance (an ``AOI22`` of acceptance and select, and of
+the active-high reset twice). Bits 4, 6 and 9 read the active-high reset,
+which takes that net's complement. Bits 12 to 15 read a shared AND of
+acceptance and reset, which the patch replaces with the held-off load ANDed
+with the reset. Bit 0 must be set instead, and its gate and ``current_line``
+bit 0's both read the OR of the acceptance's complement and the count's bit
+0, which an ``OR2`` with the select replaces.
+
+The two new registers are spare ``clk`` flops on ungated leaves, each kept
+in its scan chain with its place, clock and scan enable. ``SWATH_LINES`` is
+held by an ``OR2`` with the active-high reset and an ``AOI22`` that selects
+the written data bit when ``CONTROL`` is written, using the write enable and
+its complement that the ``SAMPLE_SHIFT`` bits already read. The line's copy
+is an ``AOI22`` on the acceptance and its complement that the other sampled
+fields read. The read-back is an ``OAI22`` whose output is ``read_hold`` bit
+4's data term, the old term ORed with the bit at the ``CONTROL`` read
+address. Every new gate takes its inputs in the polarity that 1.4's nets
+already carry, so the patch needs no inverter beyond the load's complement
+and the clear's.
+
+The mapping stands as a table in ``eco/eco2_edit.tcl``, spare by spare,
+with every net found from the register and pin that it reaches, and every
+moved pin checked against the net that it leaves. The edit writes the table
+of the spares that it uses, committed as ``eco/eco2_spares.csv``:
+
+=================== ===================== ===============================================
+spare               function              use
+=================== ===================== ===============================================
+``spare_17_flop0``  ``SDFHx1``            ``SWATH_LINES``
+``spare_17_flop1``  ``SDFHx1``            ``SWATH_LINES`` sampled at line acceptance
+``spare_16_or0``    ``OR2``               ``SWATH_LINES`` held, or cleared by ``rst_n``
+``spare_16_aoi0``   ``AOI22``             ``SWATH_LINES`` written from data bit 4 or held
+``spare_16_aoi1``   ``AOI22``             line copy loaded at acceptance or held
+``spare_16_oai0``   ``OAI22``             read data bit 4
+``spare_17_nor0``   ``NOR2``              select: line copy and the line's swath mark
+``spare_17_nor1``   ``NOR2``              ``current_line`` load held off by the select
+``spare_17_inv0``   ``INV``               its complement
+``spare_17_or0``    ``OR2``               ``line_count`` bit 0 set, ``current_line`` bit 0
+                                          cleared
+``spare_17_aoi0``   ``AOI22``             ``line_count`` kept, low on reset or a clearing
+                                          acceptance
+``spare_17_inv1``   ``INV``               its complement, for the bits that read the
+                                          active-high reset
+``spare_17_and0``   ``AND2``              ``line_count`` bits 12 to 15 loaded
+=================== ===================== ===============================================
+
+Cluster 17 (north band, sixth column, top row) lies 5 to 8 um from the
+solver's line registers, and cluster 16 (fifth column, top row) between the
+configuration registers and the register port's read data. Cluster 16's
+flops are on ``cfg_clk``, so both flops come from cluster 17.
+
+Route and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Only the nets that the change touches are routed, on M2 to M5, in a session
+of their own in which every other net, clock and supply nets among them, is
+held as special wires. A touched net keeps its wiring: a branch that served
+only moved pins is removed back to where the rest of its tree continues, and
+the new pins are routed to the part of the tree nearest them. Where a removed
+branch came down from M6, the V5 via stays with its landing on M5, lengthened
+to M5's minimum area, so that nothing from V5 up changes. The route stage
+lists each touched net's shapes from V5 up in 1.4's DEF before it routes and
+fails if one is missing after, and it fails rather than open M6. The routed
+wiring of the touched nets is spliced into the edited DEF, so that every
+other net stays byte for byte as it was.
+
+The sign-off configuration ``signoff/cuckoo_reg_eco2.toml`` (name
+``cuckoo_reg-eco2``) includes its own locked limits, which are 1.4's under the
+configuration's file name, and reads the patched design file and the
+resynthesized netlist. Its ``[frozen]`` table starts from 1.4's routed DEF and
+keeps base layers, ports, pins, pin order, outline and clock tree, with the
+layers V5 to M9. Its goals hold cells added, removed and moved at 0 and the
+rerouted nets at 36, five above the first trial that closed. One fault reads
+1.4's routed layout as 1.5's, which equivalence fails, and another adds one
+buffer, which the frozen base layers fail. The sign-off bench takes the new
+run ``swath_lines`` in place of ``gaps``, since it holds twelve runs at most,
+and ``make eco2-regression`` runs all twelve runs of 1.1 and ``swath_lines``
+on the patched RTL. ``make eco2-check-own`` runs the layout checks, the spare
+check with the table of used spares, and a listing of the clock nets whose
+wiring differs from 1.4's, which must find none.

@@ -56,3 +56,41 @@ The edit writes ``build/eco1/layout/edit.rpt`` with every removed cell, the
 clock leaves and the chain insertions, and ``scan_chains.txt`` with the new
 chains. The removed cells are listed under ``except`` in the ``[frozen]``
 table of the ECO's sign-off configuration.
+
+ECO 2
+=====
+
+ECO 2 numbers the fit records' lines from the swath start (``CONTROL`` bit
+4, release 1.5). It is a metal-only change on the routed database of release
+1.4, built from 1.4's spare cells, whose RTL, scripts and configuration stay
+as they are.
+
+============================== ======================================================================
+file                           content
+============================== ======================================================================
+``eco2.patch``                 the change of the RTL (``register_file``, ``line_framing``,
+                               ``measure_path``, ``solver``, ``cuckoo_reg``), the model, the test
+                               generator, the testbench and the design file, applied after
+                               ``eco1.patch``
+``eco2.mk``                    the make rules of the copy, its synthesis and the layout stages
+``eco2_bench.mk``              the regression of all runs, the regeneration check of
+                               ``tests/cases/eco2``, their expected failures and the CI target
+``regression_runs.py``         the run list of the regression, run by ``grade/phase_runs.py``
+``eco2_edit.tcl``              the gate-level patch as a mapping table, spare by spare, and the
+                               edit of 1.4's database; writes ``touched_nets.txt`` and the table of
+                               used spares
+``eco2_spares.csv``            that table, committed; ``make eco2-table`` refreshes it
+``eco2_route.tcl``             the route of the touched nets alone, with every other net held
+``eco2_wires.py``              the removal of lost branches, the splice and the checks of 1.4's
+                               shapes from V5 up, on the DEF's text
+``eco2_route_database.tcl``    the read-back of the routed DEF, with a wiring and DRC check
+``eco2_finish.tcl``            outputs, extraction and the timing report of each new net
+``eco2_picture.tcl``           picture of the change (``make eco2-picture``)
+``clock_nets.py``              the clock nets whose wiring differs from 1.4's, which must be none
+============================== ======================================================================
+
+``make eco2`` runs the edit, route, read-back and finish into
+``build/eco2/layout`` and writes the GDS, ``make eco2-views`` the views,
+``make eco2-signoff`` the full sign-off of ``signoff/cuckoo_reg_eco2.toml``,
+and ``make eco2-check-own`` and ``make eco2-check-bad`` the project's own
+checks and their expected failures. The record is ``runs/eco2.rst``.
