@@ -89,10 +89,10 @@ eco2-route-1        n/a       route stopped    n/a        n/a       n/a       0 
                               (min. area)
 eco2-route-2        n/a       routed, pins     n/a        n/a       n/a       0         0      9,423 cells  ``eco2.rst``
                               left open
-eco2-route-3        5a625ed   routed, GDS      +78.4      0         +7.6      0         0      9,423 cells  ``eco2.rst``
-eco2-signoff-1      5a625ed   sign-off, views  +83.2      0         +7.0      0         0      9,423 cells  ``eco2.rst``
+eco2-route-3        3424a84   routed, GDS      +78.4      0         +7.6      0         0      9,423 cells  ``eco2.rst``
+eco2-signoff-1      3424a84   sign-off, views  +83.2      0         +7.0      0         0      9,423 cells  ``eco2.rst``
                               not committed
-eco2-signoff-2      5a625ed   signed off       +83.2      0         +7.0      0         0      9,423 cells  ``eco2.rst``
+eco2-signoff-2      3424a84   signed off       +83.2      0         +7.0      0         0      9,423 cells  ``eco2.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
@@ -131,6 +131,6 @@ The eco2 runs are ECO 2's stages on the routed layout of release 1.4, so the
 area column is the unchanged cell area. eco2-route-3's slack is the finish
 stage's own figure on its extraction, and its DRC count the router's check
 of the whole layout (the four dead ends of the listed stubs aside).
-eco2-route-1 and 2 ran route stages that were changed before commit 5a625ed,
+eco2-route-1 and 2 ran route stages that were changed before commit 3424a84,
 as ``eco2.rst`` says, and eco2-signoff-2 is the full sign-off with
 ``--record`` of the same layout, byte for byte, as eco2-signoff-1.
