@@ -166,3 +166,12 @@ held as on 1.4, 39 of 39 grid points as in the table, and clusters 10 and 16
 on ``cfg_clk``.
 ``make eco2-check-bad`` shows the spare check failing without the table and
 the clock net listing failing on a moved clock wire.
+
+Run ci-1.5
+----------
+
+``.ci/run`` on a clean clone of commit 49451ed with an empty HOME passed in
+20 min 38 s, with ``make eco2-ci`` (the lock, design file and bench of the
+patched copy, the regression, the regeneration check and their expected
+failures) among its steps.
+
