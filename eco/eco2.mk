@@ -93,7 +93,8 @@ eco2-table: eco2-edit
 
 # the project's own checks of the ECO's layout, with the spare layout's settings and the ECO's limits: the
 # layout checks, the spare check with the table of used spares, that table against the one that the edit
-# wrote, and the route's own record of the wires from V5 up and of the clock nets it rerouted
+# wrote, the route's own record of the wires from V5 up and of the clock nets it rerouted, and the committed
+# timing models against 1.4's
 ECO2_CHECK_MAKE = $(MAKE) --no-print-directory -f checks/checks.mk BUILD_DIR=$(ECO2_DIR) \
     CHECK_DESIGN=$(ECO2_DIR)/design.json CHECK_NETLIST=$(ECO2_NETLIST) LAYOUT_SETTINGS=$(SPARES_SETTINGS) \
     CHECK_LIMITS=signoff/$(DESIGN)_eco2.limits.toml SPARES_USED=$(ECO2_USED)
@@ -102,10 +103,11 @@ eco2-check-own: $(ECO2_NETLIST)
 	@failed=""; for target in check-layout check-spares; do $(ECO2_CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
 	cmp $(ECO2_USED) $(ECO2_LAYOUT)/used_spares.csv || failed="$$failed used-spares-table"; \
 	$(ECO2_CLOCK_NETS) $(ECO2_LAYOUT)/final.def --rerouted $(ECO2_LAYOUT)/rerouted_nets.txt || failed="$$failed clock-nets"; \
+	$(MAKE) --no-print-directory eco2-models || failed="$$failed models"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
 
-# expected failures on the ECO's layout: the spare check without the table of used spares, and the clock
-# net listing with one clock wire moved
+# expected failures on the ECO's layout: the spare check without the table of used spares, the clock net
+# listing with one clock wire moved, and the model comparison with a damaged model
 .PHONY: eco2-check-bad
 ECO2_BAD = $(ECO2_DIR)/checks/bad
 eco2-check-bad:
@@ -117,7 +119,8 @@ eco2-check-bad:
 	$(ECO2_CLOCK_NETS) $(ECO2_BAD)/clock_wire.def --rerouted $(ECO2_LAYOUT)/rerouted_nets.txt \
 	    > $(ECO2_BAD)/clock_nets.txt; test $$? -eq 1
 	grep -qx "clock nets whose wiring differs: 1: clknet_leaf_315_clk" $(ECO2_BAD)/clock_nets.txt
-	@echo "the spare check failed without the table of used spares, and the clock net listing on a moved clock wire, as expected"
+	$(MAKE) --no-print-directory eco2-models-bad
+	@echo "the spare check failed without the table of used spares, the clock net listing on a moved clock wire, and the model comparison on a damaged model, as expected"
 
 # picture of the change's area: the used spares and the new nets' wires
 .PHONY: eco2-picture
@@ -136,3 +139,31 @@ eco2-views-commit: eco2-views
 	@mkdir -p $(ECO2_VIEWS_COMMITTED)
 	cp $(ECO2_DIR)/views/$(DESIGN).lef $(foreach corner,SS TT FF,$(ECO2_DIR)/views/$(DESIGN)_$(corner).lib) \
 	    $(ECO2_VIEWS_COMMITTED)/
+
+# the committed timing models of 1.5 against 1.4's, value by value at each corner: a metal-only release keeps
+# every pin and arc of the release that it replaces and moves no table value by more than MODEL_TOLERANCE_PS,
+# so that a top level timed with 1.4's models sees 1.5's within that figure
+MODEL_TOLERANCE_PS = 5
+ECO2_MODEL_CHECKS = $(ECO2_DIR)/checks/models
+COMPARE_MODELS = python3 eco/compare_models.py --tolerance $(MODEL_TOLERANCE_PS)
+.PHONY: eco2-models eco2-models-bad
+eco2-models:
+	@mkdir -p $(ECO2_MODEL_CHECKS)
+	@failed=""; for corner in SS TT FF; do \
+	    $(COMPARE_MODELS) views/1.4/$(DESIGN)_$$corner.lib $(ECO2_VIEWS_COMMITTED)/$(DESIGN)_$$corner.lib \
+	        > $(ECO2_MODEL_CHECKS)/$$corner.txt 2>&1 || failed="$$failed $$corner"; \
+	    echo "$$corner: $$(grep -m1 '^tables compared' $(ECO2_MODEL_CHECKS)/$$corner.txt), largest move" \
+	        "$$(sed -n '/^arcs that moved most/{n;p;q}' $(ECO2_MODEL_CHECKS)/$$corner.txt | sed 's/^ *//'), $$(tail -1 $(ECO2_MODEL_CHECKS)/$$corner.txt)"; \
+	done; if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
+
+# expected failure: the SS model with one output arc 10 ps later and one timing group removed
+eco2-models-bad:
+	@mkdir -p $(ECO2_MODEL_CHECKS)
+	python3 tests/cases/damage_model.py $(ECO2_VIEWS_COMMITTED)/$(DESIGN)_SS.lib $(ECO2_MODEL_CHECKS)/damaged_SS.lib \
+	    "fit_data[68]" cfg_ack
+	$(COMPARE_MODELS) views/1.4/$(DESIGN)_SS.lib $(ECO2_MODEL_CHECKS)/damaged_SS.lib > $(ECO2_MODEL_CHECKS)/damaged.txt; \
+	    test $$? -eq 1
+	grep -qx "arc cfg_ack from cfg_clk rising_edge only in the old model" $(ECO2_MODEL_CHECKS)/damaged.txt
+	grep -qx "arc fit_data\[68\] from clk rising_edge sdf_cond 1'b1 cell_rise moved +12.10 ps" $(ECO2_MODEL_CHECKS)/damaged.txt
+	grep -qx FAIL $(ECO2_MODEL_CHECKS)/damaged.txt
+	@echo "the model comparison failed on a later arc and a missing one, as expected"

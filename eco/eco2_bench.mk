@@ -60,8 +60,10 @@ eco2-check-cases-bad: $(ECO2_DIR)/design.json
 	@echo "swath_lines differed with a swath start numbered 1, and $$(grep -c . $(ECO2_CASES_WORK)/bad/eco1_diff.txt) files of release 1.1 with the count restarted at every swath start, as expected"
 
 # every landing: the locked limits, design file and bench of the patched copy, all runs of release 1.1 and
-# 1.5 on its RTL, its expected outputs against their generator, and the expected failures of both
+# 1.5 on its RTL, its expected outputs against their generator, the committed timing models of 1.5 against
+# 1.4's, and the expected failures of each
 .PHONY: eco2-ci
 eco2-ci: $(ECO2_DIR)/design.json
 	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/signoff/ci
-	$(MAKE) --no-print-directory eco2-regression eco2-regression-bad eco2-check-cases eco2-check-cases-bad
+	$(MAKE) --no-print-directory eco2-regression eco2-regression-bad eco2-check-cases eco2-check-cases-bad eco2-models \
+	    eco2-models-bad
