@@ -675,9 +675,11 @@ chains and the wires from V5 upward are those of 1.4, and the abstract of
 check found no change in base layers, ports, pins, pin order, outline, clock
 tree or the layers V5 to M9 against 1.4's routed DEF, and no cell added,
 removed or moved (run eco2-signoff-2). The timing models are written again
-from the changed layout. Compared line by line with 1.4's, the SS and TT
-models have the same tables, whose values differ by at most 2.2 and 1.4 ps;
-the FF model is 6 lines shorter and was not compared value by value. The 31
+from the changed layout. Compared value by value with 1.4's (``make
+eco2-models``, run eco2-models-1), all three have 1.4's pins and arcs, and
+no value moved by more than 2.2 ps at SS, 1.4 ps at TT and 1.0 ps at FF, the
+largest on ``fit_data[68]`` from extra coupling capacitance beside the new
+wires; setup and hold constraints changed by at most 0.4 and 0.2 ps. The 31
 rerouted nets are signal nets inside the block, none of them a clock net or
 a port net, and the clock latency table of 1.4 above holds for 1.5
 unchanged (``make eco2-check-own``).

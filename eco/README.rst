@@ -87,10 +87,15 @@ file                           content
 ``eco2_finish.tcl``            outputs, extraction and the timing report of each new net
 ``eco2_picture.tcl``           picture of the change (``make eco2-picture``)
 ``clock_nets.py``              the clock nets whose wiring differs from 1.4's, which must be none
+``compare_models.py``          the timing models of 1.5 against 1.4's, arc by arc and value by value
+                               (``make eco2-models``)
 ============================== ======================================================================
 
 ``make eco2`` runs the edit, route, read-back and finish into
 ``build/eco2/layout`` and writes the GDS, ``make eco2-views`` the views,
 ``make eco2-signoff`` the full sign-off of ``signoff/cuckoo_reg_eco2.toml``,
 and ``make eco2-check-own`` and ``make eco2-check-bad`` the project's own
-checks and their expected failures. The record is ``runs/eco2.rst``.
+checks and their expected failures. ``make eco2-models`` compares the
+committed timing models of 1.5 with 1.4's, allowing 5 ps on any table value,
+and ``make eco2-models-bad`` is its expected failure; both read committed
+files only. The record is ``runs/eco2.rst``.

@@ -167,6 +167,43 @@ on ``cfg_clk``.
 ``make eco2-check-bad`` shows the spare check failing without the table and
 the clock net listing failing on a moved clock wire.
 
+Run eco2-models-1: the timing models against 1.4's
+--------------------------------------------------
+
+``make eco2-models`` at commit 8bea550 compared the committed models of
+``views/1.5`` with those of ``views/1.4`` value by value
+(``eco/compare_models.py``). It matches each timing arc by pin, related pin,
+timing type, sense and condition, and evaluates both tables on the union of
+their index points. It ran after the release's ``make signoff`` had started at
+commit eaba74a, so that run does not include it. All three corners passed
+with the same 721 pins and 1,413 arcs as 1.4 and no table value moved by more
+than the 5 ps that the check allows::
+
+    SS: tables compared: 4394, on different index points: 0, largest move +2.18  fit_data[68] from clk rising_edge cell_fall, PASS
+    TT: tables compared: 4394, on different index points: 0, largest move +1.44  fit_data[68] from clk rising_edge cell_rise, PASS
+    FF: tables compared: 4394, on different index points: 5, largest move +1.02  fit_data[68] from clk rising_edge sdf_cond 1'b1 cell_rise, PASS
+
+====== ================= ================= ================ ==============
+corner clock to output   setup constraint  hold constraint  clock tree
+====== ================= ================= ================ ==============
+SS     +2.18 ps          -0.38 ps          +0.20 ps         +0.01 ps
+TT     +1.44 ps          -0.29 ps          +0.13 ps         +0.01 ps
+FF     +1.02 ps          -0.24 ps          +0.10 ps         +0.01 ps
+====== ================= ================= ================ ==============
+
+The table gives the change of largest size of each kind, with its sign.
+Pin capacitances moved by at most 0.0084 fF. The FF model's writer chose
+other index points for five tables, and has one template fewer, which is why
+that file is six lines shorter. The largest move, on ``fit_data[68]`` (a bit
+of the record's line field), is coupling, not a changed path: none of its
+nets was rerouted, but the queue flop's output net ``_008555_`` lies beside
+new wires and its extracted capacitance rose from 1.60 to 1.88 fF
+(``build/spares/views`` against ``build/eco2/views``); 864 nets that were not
+rerouted changed capacitance in the same way. ``make eco2-models-bad`` shows
+the comparison failing on a copy of the SS model with one arc 10 ps later
+and one timing group removed. Both targets are now part of ``make eco2-ci``
+and of the ECO's own checks.
+
 Run ci-1.5
 ----------
 
