@@ -212,3 +212,9 @@ Run ci-1.5
 patched copy, the regression, the regeneration check and their expected
 failures) among its steps.
 
+Run ci-1.5-2: ``.ci/run`` on a clean clone of commit 9436b1b, with an empty
+HOME, passed in 18 min 5 s while the release's ``make signoff`` ran beside
+it. It is the first CI run with ``make eco2-models`` and ``make
+eco2-models-bad`` in ``make eco2-ci``; both gave the results of run
+eco2-models-1.
+
