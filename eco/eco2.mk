@@ -84,7 +84,9 @@ $(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.odb $(call stamp,gds_merge)
 eco2-views: $(ECO2_LAYOUT)/final.gds
 	$(MAKE) --no-print-directory -f flow/views.mk BUILD_DIR=$(ECO2_DIR) views
 
-eco2-signoff: eco2-views
+# the layout starts from 1.4's database, so the patched design file and its synthesis, which sign-off reads,
+# are built here
+eco2-signoff: eco2-views $(ECO2_NETLIST)
 	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --out $(ECO2_DIR)/signoff/full
 
 # the committed table of the spares that the change uses, as the edit writes it
