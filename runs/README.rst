@@ -96,6 +96,11 @@ eco2-signoff-2      3424a84   signed off       +83.2      0         +7.0      0 
 ci-1.5              49451ed   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``eco2.rst``
 eco2-models-1       8bea550   models compared  n/a        n/a       n/a       n/a       n/a    n/a          ``eco2.rst``
 ci-1.5-2            9436b1b   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``eco2.rst``
+release-1.5         2eed6d8   clean clone,     +83.2      0         +7.0      0         0      9,423 cells  ``release-1.5.rst``
+                              six signed off
+                              (two parts),
+                              release bars
+ci-1.5-3            2eed6d8   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``release-1.5.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
