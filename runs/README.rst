@@ -101,6 +101,7 @@ release-1.5         2eed6d8   clean clone,     +83.2      0         +7.0      0 
                               (two parts),
                               release bars
 ci-1.5-3            2eed6d8   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``release-1.5.rst``
+ci-1.5-4            6d06db4   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``release-1.5.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the

@@ -132,6 +132,9 @@ Continuous integration
 ``.ci/run`` on a clean clone of commit 2eed6d8, with an empty HOME, passed in
 22 min 22 s while the release run shared the machine (run ci-1.5-3). It
 includes ``make eco2-ci`` with the model comparison and its expected failure.
+On a clean clone of commit 6d06db4, which adds only this record and the
+README's release rows, it passed again in 19 min 50 s on an idle machine
+(run ci-1.5-4).
 
 Not rerun
 ---------
