@@ -231,6 +231,7 @@ check-own check-cases check-cases-bad: eco-sources
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco2_bench.mk
+include eco/power.mk
 include grade/grade.mk
 include compact/compact.mk
 include spares/spares.mk
