@@ -22,6 +22,15 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 # synthesis and the equivalence check read one copy of the RTL, taken as synthesis starts
 RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
+# a layout may run scripts of its own at the floorplan and the clock tree, naming the files that they read,
+# and may finish from the database of a stage of its own after the routed hold repair
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_READS ?=
+CLOCK_TREE_SCRIPT ?= flow/clock_tree.tcl
+CLOCK_TREE_READS ?=
+FINISH_SCRIPT ?= flow/finish.tcl
+FINISH_INPUT ?= route_shift_hold
+
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/rc.tcl flow/scan.tcl constraints/func.sdc
 stamp = $(STAMP_DIR)/$(1).sha
 
@@ -33,18 +42,18 @@ include flow/stamps.mk
 STAMP_FILES_rtl = $(RTL_FILES)
 STAMP_FILES_synthesis = $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc
 STAMP_FILES_common = $(FLOW_COMMON) $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_READS)
-STAMP_FILES_floorplan = flow/floorplan.tcl
+STAMP_FILES_floorplan = $(strip $(FLOORPLAN_SCRIPT) $(FLOORPLAN_READS))
 STAMP_FILES_power_grid = flow/power_grid.tcl
 STAMP_FILES_scan_swap = flow/scan_swap.tcl
 STAMP_FILES_global_place = flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 STAMP_FILES_detail_place = flow/detail_place.tcl
-STAMP_FILES_clock_tree = flow/clock_tree.tcl $(FLOW_STEP_DIR)/clock_tree_repair.tcl
+STAMP_FILES_clock_tree = $(strip $(CLOCK_TREE_SCRIPT) $(CLOCK_TREE_READS) $(FLOW_STEP_DIR)/clock_tree_repair.tcl)
 STAMP_FILES_global_route = flow/global_route.tcl
 STAMP_FILES_shift_hold = flow/shift_hold.tcl constraints/shift.sdc
 STAMP_FILES_detail_route = flow/detail_route.tcl
 STAMP_FILES_clock_balance = flow/clock_balance.tcl $(FLOW_STEP_DIR)/routed_clock_balance.tcl
 STAMP_FILES_route_shift_hold = flow/route_shift_hold.tcl $(FLOW_STEP_DIR)/routed_hold.tcl
-STAMP_FILES_finish = flow/finish.tcl
+STAMP_FILES_finish = $(FINISH_SCRIPT)
 STAMP_FILES_gds_merge = flow/gds_merge.py
 STAMP_FILES_pictures = flow/settings.tcl flow/pictures.tcl
 STAMP_FILES_ci = flow/ci_checks.tcl tools/check_log.sh checks/floorplan_check.py flow/settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_READS)
@@ -61,7 +70,7 @@ $(NETLIST): $(call stamp,rtl) $(call stamp,synthesis)
 # layout stages, each from the database of the one before
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $(call stamp,common) $(call stamp,floorplan)
 	@mkdir -p $(LAYOUT_DIR)
-	$(PNR) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1)
+	$(PNR) -log $(LAYOUT_DIR)/floorplan.log $(FLOORPLAN_SCRIPT) > /dev/null || (tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1)
 	@grep "^floorplan:" $(LAYOUT_DIR)/floorplan.log
 
 $(LAYOUT_DIR)/power_grid.odb: $(LAYOUT_DIR)/floorplan.odb $(call stamp,power_grid)
@@ -89,7 +98,7 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/global_place.odb $(call stamp,detail_plac
 	@cat $(LAYOUT_DIR)/place_timing.rpt | head -4
 
 $(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/place.odb $(call stamp,clock_tree)
-	$(PNR) -log $(LAYOUT_DIR)/clock_tree.log flow/clock_tree.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/clock_tree.log; exit 1)
+	$(PNR) -log $(LAYOUT_DIR)/clock_tree.log $(CLOCK_TREE_SCRIPT) > /dev/null || (tail -20 $(LAYOUT_DIR)/clock_tree.log; exit 1)
 	@head -3 $(LAYOUT_DIR)/clock_tree.rpt
 
 $(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/clock_tree.odb $(call stamp,global_route)
@@ -111,8 +120,8 @@ $(LAYOUT_DIR)/route_shift_hold.odb: $(LAYOUT_DIR)/clock_balance.odb $(call stamp
 	$(PNR) -log $(LAYOUT_DIR)/route_shift_hold.log flow/route_shift_hold.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/route_shift_hold.log; exit 1)
 	@head -2 $(LAYOUT_DIR)/route_shift_hold.rpt
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route_shift_hold.odb $(call stamp,finish)
-	$(PNR) -log $(LAYOUT_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(LAYOUT_DIR)/finish.log; exit 1)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_INPUT).odb $(call stamp,finish)
+	$(PNR) -log $(LAYOUT_DIR)/finish.log $(FINISH_SCRIPT) > /dev/null || (tail -20 $(LAYOUT_DIR)/finish.log; exit 1)
 	@head -3 $(LAYOUT_DIR)/final.rpt
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamp,gds_merge)
@@ -235,4 +244,5 @@ include eco/power.mk
 include grade/grade.mk
 include compact/compact.mk
 include spares/spares.mk
+include power/power.mk
 include checks/checks.mk
