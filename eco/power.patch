@@ -781,7 +781,18 @@ diff -ruN a/rtl/resampler.sv b/rtl/resampler.sv
      logic               busy;
  
      logic signed [31:0] pending_offset;
-@@ -119,19 +127,32 @@
+@@ -103,7 +111,9 @@
+     logic               right_step [LANES];
+     logic [7:0]         distance_fraction [LANES];
+ 
+-    logic [255:0]       window [3];
++    // packed, because each slot loads on a gated clock of its own and an unpacked array would be read as a
++    // memory with three write clocks
++    logic [2:0][255:0]  window;
+     logic [511:0]       window_pixels;
+     logic [159:0]       extract;
+     logic [15:0]        left_pixel [LANES];
+@@ -119,19 +129,32 @@
      // gate
      assign busy = line_start || stepper_valid || source_valid || plan_ahead_ok || plan_next_ok || (|tail_valid) || (|start_delay);
  
@@ -819,7 +830,7 @@ diff -ruN a/rtl/resampler.sv b/rtl/resampler.sv
      end
  
      // applied fit clamp
-@@ -145,7 +166,14 @@
+@@ -145,7 +168,14 @@
          end
      end
  
@@ -835,7 +846,7 @@ diff -ruN a/rtl/resampler.sv b/rtl/resampler.sv
          limited_offset <= clamped_offset;
          limited_shear <= pending_shear;
          if (clamped_offset[21]) begin
-@@ -160,7 +188,14 @@
+@@ -160,7 +190,14 @@
      assign shear_ceiling = {{10{shear_limit[21]}}, shear_limit};
      assign shear_bottom = {{10{shear_floor[21]}}, shear_floor};
  
@@ -851,7 +862,7 @@ diff -ruN a/rtl/resampler.sv b/rtl/resampler.sv
          applied_offset <= limited_offset;
          if (limited_shear > shear_ceiling) begin
              applied_shear <= shear_limit;
-@@ -172,7 +207,14 @@
+@@ -172,7 +209,14 @@
      end
  
      // position of pixel 0, offset*2^10 - ((shear*2047) >>> 1)
@@ -867,7 +878,7 @@ diff -ruN a/rtl/resampler.sv b/rtl/resampler.sv
          start_position <= {{2{applied_offset[21]}}, applied_offset, 10'd0} - {{2{applied_shear[21]}}, applied_shear, 10'd0} + {{13{applied_shear[21]}}, applied_shear[21:1]} + {33'd0, applied_shear[0]};
          start_shear <= applied_shear;
      end
-@@ -197,14 +239,24 @@
+@@ -197,14 +241,24 @@
      always_ff @(posedge resample_clk) begin
          if (line_start) begin
              ahead_position <= {{5{start_position[33]}}, start_position};
@@ -895,7 +906,7 @@ diff -ruN a/rtl/resampler.sv b/rtl/resampler.sv
      assign ahead_last_lane = {2'd0, ahead_position[25:0]} + {{3{ahead_shear[21]}}, ahead_shear, 3'd0} - {{6{ahead_shear[21]}}, ahead_shear};
  
      always_comb begin
-@@ -381,9 +433,19 @@
+@@ -381,9 +435,19 @@
          end
      end
  
@@ -918,7 +929,7 @@ diff -ruN a/rtl/resampler.sv b/rtl/resampler.sv
              case (select_delay[2][k])
                  3'd1: window[k] <= window[1];
                  3'd2: window[k] <= window[2];
-@@ -408,13 +470,23 @@
+@@ -408,13 +472,23 @@
      always_ff @(posedge resample_clk) begin
          if (start_delay[4]) begin
              lane_position <= {{5{line_position[33]}}, line_position};
