@@ -4,7 +4,7 @@ include = "signoff/cuckoo_reg_power.limits.toml"
 name = "cuckoo_reg-power"
 design = "$build/design.json"
 
-# release is the build folder measured: power for 1.6, eco2 for 1.5's layout in the same window
+# the build folder measured: build/power for 1.6, and build/eco2 for 1.5's layout in the same window
 [vars]
 build = "build/power"
 
@@ -66,3 +66,28 @@ to_ns = 3960.002
 start = "build/eco2/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.6 is release 1.5 laid out again for lower power, in release 1.5's place at the chip"
+
+[[rebuilt]]
+committed = "views/1.6/cuckoo_reg.lef"
+built = "$build/views/cuckoo_reg.lef"
+
+[[rebuilt]]
+committed = "views/1.6/cuckoo_reg_*.lib"
+built = "$build/views/cuckoo_reg_*.lib"
+
+# the block's own power in the window at most 90% of release 1.5's: 1.5's routed layout measured by this
+# configuration (run power-baseline-1, -D build=build/eco2 --only power) gave power_mw 69.813 and
+# macro_power_mw 37.323, so 32.490 mW, and 90% of it is 29.241 mW
+[[goal]]
+figure = "block_power_mw"
+value = "power_mw - macro_power_mw"
+max = 29.24
+
+# release 1.5's routed layout read as 1.6's must fail. Sign-off's faults cannot target the goals check, so
+# this fault is caught by equivalence (1.5's registers take the ungated clock), and the power goal's own
+# catch stands as run power-baseline-1 (see signoff/pending).
+[[fault]]
+name = "release_1_5_layout"
+build = "cp build/eco2/layout/final.def build/power/layout/final.def && cp build/eco2/layout/final.gds build/power/layout/final.gds"
+needs = ["build/eco2/layout/final.def", "build/eco2/layout/final.gds"]
+fails = "equiv"
