@@ -202,21 +202,28 @@ function:
 # placed design, the expected failures of the floorplan check and the regeneration check, the RTL checks of
 # ECO 1's patched copy, and the sign-off of that copy's RTL and bench at the 1.0 GHz grade's clk period with
 # its runs at more cfg_clk phases and their expected failure, the sign-off of ECO 2's patched copy's bench with
-# all its runs and expected outputs, then the compact derivative and the spare layout: their locked limits, flow
-# through global placement (and spare creation), equivalence and early sign-off
+# all its runs and expected outputs, then the power layout: the locked limits, design file and bench of its
+# patched copy with the runs of 1.5's regression, and its flow through global placement (with spare creation),
+# equivalence and early sign-off. The placements of the compact derivative and the spare layout, which make
+# signoff rebuilds, are left out of CI to keep it near 20 minutes.
 ci: function check-cases ci-flow equivalence early floorplan-check-fails check-cases-bad eco-function grade-function \
-    grade-phases grade-phases-bad eco2-ci derivatives-ci
+    grade-phases grade-phases-bad eco2-ci power-all-ci
+
+# the power copy's RTL checks and its layout through global placement run side by side
+.PHONY: derivatives-ci power-all-ci
+power-all-ci: $(POWER_NETLIST)
+	$(MAKE) --no-print-directory -j2 power-rtl-ci power-ci
 
 # the spare layout goes on from the derivative's global placement, and the two then run side by side
-.PHONY: derivatives-ci
 derivatives-ci: compact-global-place
 	$(MAKE) --no-print-directory -j2 compact-ci spares-ci
 
 # outside CI: the whole flow to GDS, the full sign-off and the project's own checks, first of release 1.0,
 # then of ECO 1 on its routed database, then of the 1.0 GHz grade on ECO 1's, with the expected failure of
 # the grade's routed-timing gate, then of the compact derivative laid out anew from ECO 1's netlist, of the
-# spare layout, which goes on from the derivative's global placement, and last of ECO 2 on the spare layout's
-# routed database, with the expected failures of its own checks
+# spare layout, which goes on from the derivative's global placement, of ECO 2 on the spare layout's routed
+# database, with the expected failures of its own checks, and last of the power layout, laid out anew from the
+# power patch's netlist, with the expected failures of its own checks
 signoff: gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
 	$(MAKE) check-own
@@ -233,6 +240,9 @@ signoff: gds
 	$(MAKE) eco2-signoff
 	$(MAKE) eco2-check-own
 	$(MAKE) eco2-check-bad
+	$(MAKE) power-signoff
+	$(MAKE) power-check-own
+	$(MAKE) power-check-bad
 
 # the expected outputs of the patched copy are regenerated with the copy's own generator
 check-own check-cases check-cases-bad: eco-sources

@@ -65,15 +65,23 @@ power-views-commit: power-views
 	    $(POWER_VIEWS_COMMITTED)/
 
 # the project's own checks of the power layout, with its settings and limits: the layout checks, the spare
-# check (every spare in place and unused), and the committed spare table of release 1.4 against the one that
-# the flow wrote, since the grid is unchanged
+# check (every spare in place and unused), the committed spare table of release 1.4 against the one that
+# the flow wrote, since the grid is unchanged, and the committed timing models against 1.5's
 POWER_CHECK_MAKE = $(MAKE) --no-print-directory -f checks/checks.mk BUILD_DIR=$(POWER_DIR) \
     CHECK_DESIGN=$(POWER_DIR)/design.json CHECK_NETLIST=$(POWER_LAYOUT_NETLIST) LAYOUT_SETTINGS=$(POWER_SETTINGS) \
     CHECK_LIMITS=$(POWER_LIMITS)
 power-check-own: $(filter $(POWER_NETLIST),$(POWER_LAYOUT_NETLIST))
 	@failed=""; for target in check-layout check-spares; do $(POWER_CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
 	cmp $(SPARES_TABLE) $(POWER_LAYOUT)/spare_cells.csv || failed="$$failed spares-table"; \
+	$(MAKE) --no-print-directory power-models || failed="$$failed models"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
+
+# expected failures on the power layout: the spare check on a copy with a floating spare input, a missing
+# cluster and a spare flop out of its chain, and the model comparison with a damaged model
+.PHONY: power-check-bad
+power-check-bad:
+	$(POWER_CHECK_MAKE) check-spares-bad
+	$(MAKE) --no-print-directory power-models-bad
 
 # the routed layout with the spare clusters highlighted, for the README
 POWER_PICTURE = doc/images/power.png
@@ -87,3 +95,31 @@ $(POWER_PICTURE): $(POWER_LAYOUT)/final.odb spares/pictures.tcl
 	    PICTURE_LARGE=$(POWER_DIR)/pictures/power.png $(DRAW) spares/pictures.tcl > $(POWER_DIR)/pictures/power.log 2>&1 \
 	    || (tail -20 $(POWER_DIR)/pictures/power.log; exit 1)
 	@test -s $@ || (tail -20 $(POWER_DIR)/pictures/power.log; exit 1)
+
+# The committed timing models of 1.6 against 1.5's at each corner. The layout is new, so values move: the chip's
+# view is held to 1.5's pins and arcs, and every value that moved by more than MODEL_TOLERANCE_PS is listed in
+# views/1.6/model_moves_CORNER.txt (written by this rule) and summarized in the integration notes.
+POWER_MODEL_CHECKS = $(POWER_DIR)/checks/models
+.PHONY: power-models power-models-bad
+power-models:
+	@mkdir -p $(POWER_MODEL_CHECKS)
+	@failed=""; for corner in SS TT FF; do \
+	    $(COMPARE_MODELS) --show 20 views/1.5/$(DESIGN)_$$corner.lib $(POWER_VIEWS_COMMITTED)/$(DESIGN)_$$corner.lib \
+	        > $(POWER_MODEL_CHECKS)/$$corner.txt 2>&1; \
+	    grep -q "^tolerance " $(POWER_MODEL_CHECKS)/$$corner.txt || failed="$$failed $$corner"; \
+	    ! grep -q " only in the \(old\|new\) model$$" $(POWER_MODEL_CHECKS)/$$corner.txt || failed="$$failed $$corner-arcs"; \
+	    { echo "# written by make power-models: values of views/1.6/$(DESIGN)_$$corner.lib that moved by more than" \
+	        "$(MODEL_TOLERANCE_PS) ps against views/1.5"; grep "^arc .* moved " $(POWER_MODEL_CHECKS)/$$corner.txt; } \
+	        > $(POWER_VIEWS_COMMITTED)/model_moves_$$corner.txt; \
+	    echo "$$corner: $$(sed -n 1,3p $(POWER_MODEL_CHECKS)/$$corner.txt | tail -1), $$(grep -c '^arc .* moved ' $(POWER_MODEL_CHECKS)/$$corner.txt) values moved over $(MODEL_TOLERANCE_PS) ps"; \
+	done; if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; echo PASS
+
+# expected failure: the SS model of 1.6 with the timing group of cfg_ack removed lacks one of 1.5's arcs
+power-models-bad:
+	@mkdir -p $(POWER_MODEL_CHECKS)
+	python3 tests/cases/damage_model.py $(POWER_VIEWS_COMMITTED)/$(DESIGN)_SS.lib $(POWER_MODEL_CHECKS)/damaged_SS.lib \
+	    "fit_data[68]" cfg_ack
+	$(COMPARE_MODELS) views/1.5/$(DESIGN)_SS.lib $(POWER_MODEL_CHECKS)/damaged_SS.lib > $(POWER_MODEL_CHECKS)/damaged.txt; \
+	    test $$? -eq 1
+	grep -qx "arc cfg_ack from cfg_clk rising_edge only in the old model" $(POWER_MODEL_CHECKS)/damaged.txt
+	@echo "the model comparison found the missing arc of a damaged model, as expected"
