@@ -42,6 +42,7 @@ proc recovery_report {title} {
     report_design_area >> $layout_dir/power_recovery.rpt
 }
 
+extract_routed
 file delete $layout_dir/power_recovery.rpt
 recovery_report "before recovery"
 set masters [dict create]
