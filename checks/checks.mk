@@ -222,7 +222,7 @@ check-pins-bad:
 
 # spare cells of release 1.4 against their table, the grid and the clusters on cfg_clk found again from the DEF
 # and the settings, and the chains; a metal change's layout names the table of the spares it uses
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-bad check-spares-bad-cells
 SPARES_USED =
 SPARES_CHECK = python3 checks/spare_check.py
 SPARES_BAD = $(CHECK_WORK)/bad/spares
@@ -230,7 +230,9 @@ check-spares:
 	$(SPARES_CHECK) --table $(CHECK_LAYOUT)/spare_cells.csv --def $(CHECK_LAYOUT)/final.def \
 	    --chains $(CHECK_LAYOUT)/scan_chains.txt $(if $(SPARES_USED),--used $(SPARES_USED))
 
-check-spares-bad:
+# the expected failures on damaged cells hold for any layout with the spare grid; those on wired spares name
+# nets of release 1.4's layout
+check-spares-bad-cells:
 	@mkdir -p $(CHECK_WORK)/bad
 	python3 tests/cases/damage_spares.py $(CHECK_LAYOUT)/final.def $(CHECK_LAYOUT)/scan_chains.txt \
 	    $(CHECK_LAYOUT)/spare_cells.csv $(SPARES_BAD)
@@ -246,6 +248,10 @@ check-spares-bad:
 	grep -x "the flops of cluster 11 are on cfg_clk, not clk, since the clusters nearest the cfg_clk registers are 10 and 16" \
 	    $(CHECK_WORK)/bad/spare_check.txt
 	tail -1 $(CHECK_WORK)/bad/spare_check.txt | grep -qx FAIL
+	@echo "spare check failed on a floating gate input, a missing cluster, a spare flop out of its chain, a cluster moved" \
+	    "off its grid point, a wrong grid point in the table and the cfg_clk flops of a wrong cluster, as expected"
+
+check-spares-bad: check-spares-bad-cells
 	python3 tests/cases/damage_spares_used.py $(CHECK_LAYOUT)/final.def $(SPARES_BAD)_used
 	$(SPARES_CHECK) --table $(CHECK_LAYOUT)/spare_cells.csv --def $(SPARES_BAD)_used/spares.def \
 	    --chains $(CHECK_LAYOUT)/scan_chains.txt --used $(SPARES_BAD)_used/used.csv \
@@ -256,9 +262,7 @@ check-spares-bad:
 	    $(CHECK_WORK)/bad/spare_check_used.txt
 	test "$$(grep -c spare_07_nor0 $(CHECK_WORK)/bad/spare_check_used.txt)" -eq 0
 	tail -1 $(CHECK_WORK)/bad/spare_check_used.txt | grep -qx FAIL
-	@echo "spare check failed on a floating gate input, a missing cluster, a spare flop out of its chain, a cluster moved" \
-	    "off its grid point, a wrong grid point in the table, the cfg_clk flops of a wrong cluster, a wired spare" \
-	    "missing from the used table and a listed spare left tied, as expected"
+	@echo "spare check failed on a wired spare missing from the used table and a listed spare left tied, as expected"
 
 # the layout timed at its own period against a design file whose clk period is one sixteenth shorter
 # (1.000 ns for releases 1.0 and 1.1), so that each timing check fails on the period alone

@@ -80,7 +80,7 @@ power-check-own: $(filter $(POWER_NETLIST),$(POWER_LAYOUT_NETLIST))
 # cluster and a spare flop out of its chain, and the model comparison with a damaged model
 .PHONY: power-check-bad
 power-check-bad:
-	$(POWER_CHECK_MAKE) check-spares-bad
+	$(POWER_CHECK_MAKE) check-spares-bad-cells
 	$(MAKE) --no-print-directory power-models-bad
 
 # the routed layout with the spare clusters highlighted, for the README
