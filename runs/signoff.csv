@@ -79,6 +79,23 @@ cuckoo_reg-eco2,setup_slack_ns,0.083192
 cuckoo_reg-eco2,synth_cells,47530
 cuckoo_reg-eco2,timed_endpoints,49799
 cuckoo_reg-eco2,wire_length_um,432987
+cuckoo_reg-power,bench_cycles,5904
+cuckoo_reg-power,bench_latency_cycles,312
+cuckoo_reg-power,bench_pixels_per_cycle,8
+cuckoo_reg-power,block_power_mw,25.6711
+cuckoo_reg-power,cell_area_um2,9015.95
+cuckoo_reg-power,core_area_um2,25656.3
+cuckoo_reg-power,die_area_um2,27097.2
+cuckoo_reg-power,excepted_endpoints,754
+cuckoo_reg-power,exceptions,16
+cuckoo_reg-power,hold_slack_ns,0.007078
+cuckoo_reg-power,max_delays_ns,11.0667
+cuckoo_reg-power,period_ns,1.06667
+cuckoo_reg-power,power_mw,63.0021
+cuckoo_reg-power,setup_slack_ns,0.02137
+cuckoo_reg-power,synth_cells,45962
+cuckoo_reg-power,timed_endpoints,49935
+cuckoo_reg-power,wire_length_um,393699
 cuckoo_reg-spares,bench_cycles,5904
 cuckoo_reg-spares,bench_latency_cycles,312
 cuckoo_reg-spares,bench_pixels_per_cycle,8
