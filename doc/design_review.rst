@@ -596,3 +596,85 @@ the swath start, release 1.5, a metal-only change on the spare layout).
      - hold at SS, TT and FF in sign-off (+20.4, +13.4, +7.0 ps, as on 1.4,
        run eco2-signoff-2) and the finish stage's report of each new net
 
+
+Power recovery review
+---------------------
+
+The findings below concern the plan's section on power recovery (release
+1.5's function laid out again for lower power, release 1.6). The window was
+recomputed from the line rate and the latency, and input, solver and output
+are all busy in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan's latency table adds up to 314 cycles, while the section held
+       1.6 to 312, which seemed to lie below the pipeline's minimum.
+     - serious
+     - 312 cycles is the latency that the testbench measured in 1.5's
+       sign-off (run eco2-signoff-2), and the table counts differently from
+       the testbench, so no change of the pipeline follows. 1.6 is held to
+       the measured latency on both channels, and the window is taken from
+       the testbench's own beats.
+     - the latency goal and the testbench's latency figure in 1.6's sign-off
+       (312 cycles, run power-signoff-1) beside 1.5's (312, run
+       eco2-signoff-2)
+   * - P2
+     - A tree sized to the skew bound breaks the latency contract: with the
+       worst sink 29.9 ps above the mean and the earliest port register
+       27.7 ps below it (1.1's routed tree), a spread grown toward 80 ps
+       pushes the worst sink past 350 ps at a mean inside 310 within 10 ps,
+       and a uniform slowdown of the leaves moves the mean by more than the
+       5 ps aim.
+     - serious
+     - The tree saves power with fewer and better placed buffers within
+       1.5's contract, the skew is not loosened, the hold buffers of a wider
+       spread count against the saving, and the delay chain is sized on
+       1.6's own routed tree to the mean nearest 310 ps.
+     - the clock check at SS, TT and FF on the routed layout with the mean
+       aim (``make power-check-own``) and sign-off's clocks check (run
+       power-signoff-1)
+   * - P3
+     - The post-route recovery sized cells down and swapped SLVT to LVT with
+       no exclusion, while the chain's last step is an SLVT twin worth 4 to
+       5 ps and a few slowed buffers to the reflected pair's SRAM clock pins
+       exceed the insertion margin, and only hold was checked after it.
+     - serious
+     - The recovery is a stage of its own after the delay chain's stage, with
+       the clock tree, the chain, the clock gates, the registers and the
+       spares kept out (``dont_touch``), and setup, slew and capacitance
+       mended after it. Sign-off's setup at SS, hold at SS, TT and FF and the
+       clock check run on its result.
+     - the stage's report ``power_recovery.rpt``, the clock check after it
+       and sign-off (run power-signoff-1)
+   * - P4
+     - With the synchronized reset registered together with an early enable,
+       the gate stays open in the first cycle after ``rst_n`` ends, when D is
+       no longer forced, so a counter such as ``LINE_COUNT`` would load 1
+       before any line.
+     - minor
+     - Only the functional term is ever registered, and the reset is ORed in
+       after that register. No enable needed to be computed early, and the
+       three follower gates register only their functional term.
+     - the testbench's reads in the first cycle after each reset
+       (``+test=core_reset +seed=3``, ``+test=port_reset +seed=4``) on the
+       patched RTL (``make power-regression``) and on the final netlist in
+       sign-off's gatesim (run power-signoff-1); ``make
+       power-regression-bad`` fails with ``LINE_COUNT``'s gate lacking its
+       reset term
+   * - P5
+     - SLVT swap-back cannot carry the saving: the leakage of every SLVT cell
+       that the share allows is about 0.1 mW at TT, against the 2.3 mW that
+       10% of the block's own power needed in the plan's estimate.
+     - minor
+     - The swap is not an expected source, and the recovery makes it only
+       where setup keeps its aim, which costs no hold buffer.
+     - the analysis record ``runs/power-analysis.rst``, which names where
+       the saving comes from

@@ -1046,3 +1046,121 @@ and ``make eco2-regression`` runs all twelve runs of 1.1 and ``swath_lines``
 on the patched RTL. ``make eco2-check-own`` runs the layout checks, the spare
 check with the table of used spares, and a listing of the clock nets whose
 wiring differs from 1.4's, which must find none.
+
+Power recovery (release 1.6)
+----------------------------
+
+Release 1.6 is release 1.5's function laid out again for lower power. Its
+ports, pins, pin order, outline, interface timing, testbench, expected
+outputs and latency (312 cycles on both channels) are 1.5's, and its
+abstract is identical to 1.5's, so the chip takes it in 1.5's place. It is a
+new base-layer layout by the spare layout's flow and floorplan, on a netlist
+synthesized from the RTL with ECO 1, ECO 2 and the power patch applied, with
+the 39 spare clusters on their grid again and all unused.
+
+Measure
+~~~~~~~
+
+The block can change its own power, ``power_mw`` less ``macro_power_mw``,
+since the SRAMs count with their Liberty power for the same accesses plus
+the stated 3.5 mW each. It is measured at TT in ``func`` on the testbench's
+workload run (``+test=workload +seed=1``) over the window in which the
+stream is sustained, from the first output beat (cycle 440) to the end of
+the last input beat's cycle (cycle 3711), 3,272 cycles in which the input,
+the correlator, the solver and the resampler are all busy as in the middle of
+a swath. ``power/window.py`` derives the window from the run's stimulus and
+expected outputs. The idle tail of the run is left out, because a swath has
+none, and a saving there would save nothing in use. 1.5's layout draws
+32.49 mW of its own in the window, and 1.6 must draw at most 90% of that,
+29.24 mW, measured by the same configuration. The whole run's power is
+reported beside it. The analysis of 1.5's power by unit, class and register
+group, and the reasons for each change below, are in the run record
+``runs/power-analysis.rst``.
+
+Clock gating
+~~~~~~~~~~~~
+
+A flop whose clock runs but which holds still draws about half of a busy
+flop's power at its clock pin, and 4,779 flops of 1.5 saw every edge while
+on average 2,673 of them held. The patch ``eco/power.patch`` gates the
+groups that hold in most window cycles: per-segment state (the centering's
+kept and pending means, the peak finder's captured values, limits, divider
+and argmax levels), per-line state (the fit queue's entries, the solver's
+line context, count, fit and finishing stages, the resampler's pending fit,
+limits, start and line registers and its window slots), configuration copies
+(the framing's tracked configuration, the register file's configuration,
+divider and counters, the register port's read data), and the solver's
+precompute banks, each gated in its own phase. The two multiplier bank gates
+of 1.5, which opened for every issue or busy stage, are split into one gate
+per stage. 58 gates are added and 2 removed, 79 in all.
+
+Every gate is a ``clock_gate`` wrapper with its test enable on ``scan_en``,
+so that every chain shifts with the gates open. A gate's enable is its
+group's own load condition, ORed with the active-low synchronized reset
+where the group has a reset, so that a gated register is cleared in every
+reset cycle. Where the enable equals the register's load condition, the hold
+multiplexer is dropped and the register loads on every gated edge. Three
+groups follow a value that moved one cycle before (the peak finder's levels
+behind ``step_valid``, the resampler's clamp stages behind a delay of
+``fit_done``, the solver's prediction and magnitudes behind a registered
+"state or segment moved"). In each only the functional term is registered,
+and the reset is ORed in after that register, so that the gate never loads
+a register in the first cycle after reset ends. The solver's followers settle
+only in a reset of at least three cycles, which the assertion
+``reset_settles`` holds to (the specified minimum is 32). The gates sit 50
+to 60 ps before their registers in the tree, and on the synthesized netlist
+with ideal clocks every enable met its gating check at SS with 118 ps or
+more to spare, so no enable is computed a cycle early. Sign-off's gating
+checks on the routed layout pass. Operand isolation beyond the multipliers' per-stage gates was
+not needed: no other unused result switches in the window.
+
+Cycle behaviour at every port is 1.5's. The sign-off testbench and all 13
+runs of 1.5's regression pass unchanged on the patched RTL.
+
+Layout
+~~~~~~
+
+The layout runs the spare layout's flow from the floorplan on, in
+``build/powertrial`` for trials and in ``build/power`` for the result
+(``make power-gds``, settings ``power/settings.tcl``). It differs from the
+spare layout in these stages:
+
+- Floorplan: every signal pin is placed as in 1.5's abstract
+  (``views/1.5/cuckoo_reg.lef``), because the pin placer follows the netlist
+  and the patched netlist moved 700 of the 721 pins.
+- Clock tree: leaves of up to 24 sinks within 25 um, in place of 16 within
+  20 um, which halve the tree's buffers and levels on the same placement at a
+  lower skew. Each SRAM clock buffer is fed from the tree level, and sized,
+  that bring its pin nearest the registers' mean late arrival, so that the
+  SRAM pins stay inside the registers' spread and their write data needs
+  fewer hold buffers. The scan chains are stitched again leaf by leaf after
+  the tree, keeping each chain's flops and ends, because a scan path within
+  one leaf needs no hold buffer.
+- Delay chain: the gates add a tree level, and the routed mean moved by 14
+  to 26 ps more than its placement estimate when the chain changed, so the
+  chain's two stages are sized on the routed and extracted tree, each from a
+  list of buffers, to the mean nearest 310 ps, and their nets are routed
+  again (``power/clock_chain.tcl``). The skew is the tree's own and is not
+  loosened.
+- Power recovery (``power/power_recovery.tcl``): data-path cells are sized
+  down, and SLVT cells put back to LVT, on extracted wires where setup keeps
+  its aim, and the nets of every changed cell are routed again. The clock
+  tree, the delay chain, the clock gates, the registers and the spares are
+  left out. Setup, slew and capacitance are then mended where the new routes
+  broke them, and hold only where it fell under the routed 5 ps margin.
+  Sign-off's setup at SS, hold at SS, TT and FF and the clock check run on
+  the result.
+
+Sign-off
+~~~~~~~~
+
+The configuration ``signoff/cuckoo_reg_power.toml`` (name
+``cuckoo_reg-power``) includes its own locked limits, which are 1.4's and
+1.5's under its file name, and reads the patched design file, its netlist
+and the layout in ``build/power``. Its ``[power]`` window is the one above,
+its goal holds ``power_mw - macro_power_mw`` at 29.24 mW at most, and its
+``[frozen]`` table starts from 1.5's routed DEF and keeps the ports, pins,
+pin order and outline. A fault reads 1.5's routed layout as 1.6's, which
+equivalence fails. The committed views are ``views/1.6``, whose abstract
+equals 1.5's and whose timing models are compared value by value with 1.5's
+(integration notes, "Power recovery (release 1.6)").
