@@ -102,6 +102,41 @@ release-1.5         2eed6d8   clean clone,     +83.2      0         +7.0      0 
                               release bars
 ci-1.5-3            2eed6d8   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``release-1.5.rst``
 ci-1.5-4            6d06db4   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``release-1.5.rst``
+standin-1           n/a       routed, clock    +40.3      0         +8.3      n/a       n/a    25,656 core  ``power.rst``
+                              check failed
+restitch-1          n/a       routed, clock    +27.2      0         +5.4      n/a       0      25,656 core  ``power.rst``
+                              check failed
+tree-1              n/a       routed, clock    +5.6       0         +7.1      n/a       0      25,656 core  ``power.rst``
+                              check failed
+recovm3             n/a       recovery trial   +3.3       0         +6.9      n/a       0      25,656 core  ``power.rst``
+tree-3              n/a       routed, clock    -5.8       -5.8      +10.0     n/a       0      25,656 core  ``power.rst``
+                              check failed
+tree-4              n/a       routed           +22.8      0         +5.6      n/a       0      25,656 core  ``power.rst``
+patched-1           n/a       routed, clock    +20.0      0         +9.6      n/a       0      25,656 core  ``power.rst``
+                              check failed
+patched-2           n/a       routed, slew     +19.8      0         +7.3      n/a       0      25,656 core  ``power.rst``
+                              failed
+final-3             n/a       routed, clock    +6.1       0         +8.2      n/a       n/a    25,656 core  ``power.rst``
+                              check failed
+final-4             n/a       routed, clock    +4.8       0         +7.3      n/a       n/a    25,656 core  ``power.rst``
+                              check failed
+final-5             n/a       routed, GDS,     +11.7      0         +5.0      n/a       0      25,656 core  ``power.rst``
+                              sign-off timing
+final-6             n/a       rebuilt, final   +5.8       0         +5.9      n/a       0      25,656 core  ``power.rst``
+                              DEF identical
+power-baseline-1    f0272d0   1.5 measured in  n/a        n/a       n/a       n/a       n/a    n/a          ``power-analysis.rst``
+                              the window
+final-7             n/a       routed, GDS      n/a        n/a       n/a       n/a       0      25,656 core  ``power.rst``
+power-signoff-1     n/a       sign-off, disk   n/a        n/a       n/a       n/a       n/a    25,656 core  ``power.rst``
+                              full
+power-signoff-2     n/a       sign-off, rtl    +29.1      0         +5.1      0         0      25,656 core  ``power.rst``
+                              failed
+final-8             3d9d9b2   routed, GDS      +25.3      0         +5.5      n/a       0      25,656 core  ``power.rst``
+final-9             7a91d6a   routed, GDS      +12.8      0         +7.5      n/a       0      25,656 core  ``power.rst``
+power-signoff-5     7a91d6a   signed off       +21.4      0         +7.1      0         0      25,656 core  ``power.rst``
+power-whole-1       7a91d6a   whole-run power  n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
+power-check-own-1   7a91d6a   own checks       n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
+ci-1.6-1            e3385c0   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
@@ -143,3 +178,18 @@ of the whole layout (the four dead ends of the listed stubs aside).
 eco2-route-1 and 2 ran route stages that were changed before commit 3424a84,
 as ``eco2.rst`` says, and eco2-signoff-2 is the full sign-off with
 ``--record`` of the same layout, byte for byte, as eco2-signoff-1.
+The power runs lay release 1.5's function out again from the floorplan
+with ``power/settings.tcl``, standin-1 and final-3 to final-6 in
+``build/power`` and the others in ``build/powertrial``. Their slack is the
+router's own figure after the finish, except patched-2's and final-5's,
+which are sign-off's, and their overflow was not read. standin-1 to tree-4
+ran ECO 2's netlist in place of the patched one, and every run before
+final-5 ran settings or stages that were changed after it, as
+``power.rst`` says. final-6 is final-5 built again from the committed files.
+final-7 to final-9 are ``make power-gds`` in ``build/power``, and their
+slack is the router's. final-7 and its sign-off runs power-signoff-1 and
+power-signoff-2 ran on files that were committed later, with the changes
+that ``power.rst`` names. Runs power-signoff-3 and power-signoff-4 were
+stopped at their start, the first because it lacked ``--record`` and the
+second because the recovery stage was found to size on a database without
+parasitics, and decided nothing.
