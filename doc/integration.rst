@@ -702,3 +702,111 @@ The spares that the change uses are listed in ``eco/eco2_spares.csv``. Clusters 
 keep 25 unused cells, and the other 37 clusters are untouched. A later change on 1.5 takes the spare table of
 1.4 and this list together.
 
+
+Power recovery (release 1.6)
+----------------------------
+
+Release 1.6 is release 1.5's function laid out again for lower power, and
+the chip takes it in 1.5's place. The outline, the pins, their order,
+layers and shapes, the supply straps and the interface timing budgets are
+1.5's, and the abstract of ``views/1.6`` is byte-identical to that of
+``views/1.5``. Sign-off's frozen check found no change in ports, pins, pin
+order or outline against 1.5's routed DEF (run power-signoff-5). The cells,
+the clock tree and the wires are new, so the timing models and the scan
+chains are the layout's own. For software nothing changes: the registers,
+the fit record, the latency (312 cycles on both channels) and every cycle at
+the ports are 1.5's.
+
+Power
+~~~~~
+
+The block's own power is measured at TT in ``func`` on the workload run
+over the window in which the stream is sustained, cycles 440 to 3711 (from
+the first output beat to the last input beat), and over the whole run for
+comparison with the table above. The SRAMs count their Liberty power plus
+the stated 3.5 mW each.
+
+=================================== ============ ============ ============ ============
+figure (mW)                         1.5 window   1.6 window   1.5 run      1.6 run
+=================================== ============ ============ ============ ============
+``power_mw``                        69.81        63.00        60.56        54.89
+SRAMs (``macro_power_mw``)          37.32        37.33        37.27        37.28
+block's own power                   32.49        25.67        23.30        17.61
+clock network                       6.14         4.35         5.02         3.47
+registers                           16.45        12.28        12.30        8.71
+combinational cells                 9.90         9.04         5.97         5.44
+=================================== ============ ============ ============ ============
+
+The runs are power-baseline-1 (1.5's layout in the window),
+power-signoff-5 (1.6's sign-off), eco2-signoff-2 (1.5's sign-off) and
+power-whole-1 (1.6 over the whole run, with the same settings and no
+window). The block's own power falls by 21.0% in the window and 24.4% over
+the run. Static IR drop is 1.65% of VDD (run power-signoff-5), within the
+2% limit and the share that the top must leave for its own drop. The
+saving comes from 79 clock gates (23 in 1.5) on register groups that hold
+in most cycles, a tree with fewer, wider leaves, scan chains stitched by
+clock leaf, and fewer hold buffers (``runs/power-analysis.rst``,
+``runs/power.rst``). Idle cycles now draw less than before, since the
+gated groups stop with the stream.
+
+Clocks
+~~~~~~
+
+At SS the mean register latency is 309.6 ps, the worst insertion delay
+344.8 ps, the skew 35.2 ps and the pixel-port registers lie from 275.4 to
+332.5 ps (``make power-check-own``, run power-check-own-1), against 308.4,
+346.4, 28.3 and 279.8 to 335.8 ps for 1.5. At TT the mean is 224.9 ps and at
+FF 176.8 ps. The rules for the ``clk`` pin and the port budgets above hold
+unchanged. The clock gates' own insertion delays, 185.9 to 307.2 ps at SS,
+are timed by their gating checks and left out of the skew.
+
+Timing models
+~~~~~~~~~~~~~
+
+``make power-models`` compares the committed models of 1.6 with 1.5's value
+by value at each corner. All three keep 1.5's 721 pins and 1,413 arcs, but
+the layout is new, so 3,056 values at SS, 3,026 at TT and 3,020 at FF move
+by more than 5 ps. Each is listed in ``views/1.6/model_moves_SS.txt``,
+``_TT.txt`` and ``_FF.txt``, which the rule writes. By group at SS:
+
+=============================== ======================== ======== ===================
+ports                           arcs                     values   moves (ps)
+=============================== ======================== ======== ===================
+``trans_out_*``                 clock to output, delay   756      -154 to +239
+                                and transition
+``refl_out_*``                  clock to output, delay   524      -54 to +118
+                                and transition
+``fit_data``, ``fit_valid``     clock to output          388      -29 to +74
+``cfg_ack``, ``cfg_rdata``      clock to output          132      -87 to +45
+``trans_in_*``, ``refl_in_*``   setup and hold           1,048    -92 to +91
+``cfg_*`` inputs, ``fit_ready`` setup and hold           180      -33 to +93
+``scan_in``, ``rst_n``          setup                    20       -33 to +114
+``clk``, ``cfg_clk``            clock tree path, pulse   8        -28 to +59
+                                width, minimum period
+=============================== ======================== ======== ===================
+
+The causes are these:
+
+- The power recovery sized cells down on every path with setup margin, the
+  output paths among them, so clock-to-output delays grew where their budget
+  left room: ``trans_out_data[76]`` at SS with the smallest load went from
+  558 to 657 ps. Every output still meets its budget in sign-off's slack
+  check (run power-signoff-5), and the views check read the latest pixel
+  output at 718.2 ps from the ``clk`` pin.
+- The port registers sit on other leaves of a new tree, so each register's
+  clock arrival differs from 1.5's by up to about 25 ps at SS, and every
+  setup, hold and clock-to-output value of a port moves by its register's
+  change. The mean and the window of the pixel-port registers stay within
+  the clock rule above.
+- 4,390 of the 4,394 tables have index points other than 1.5's, because the
+  model writer takes each arc's index range from its own driver and loads.
+  The comparison evaluates both tables on the union of their points, so a
+  table is extrapolated beyond its own range, and the largest transition
+  moves lie at loads far above the 4 fF that the constraints give the
+  outputs.
+- The clock tree path and minimum-period values follow the new tree's
+  insertion delay and the block's internal worst path.
+
+A top level timed with 1.5's models must take 1.6's for its sign-off. The
+port budgets that the block meets are the same, so the top's budgets need
+no change.

@@ -19,11 +19,70 @@ release commit  made from                      sign-off configuration           
 1.4     773349e netlist of 1.1, global         ``signoff/cuckoo_reg_spares.toml``   ``views/1.4``
                 placement of 1.3
 1.5     2eed6d8 routed database of 1.4         ``signoff/cuckoo_reg_eco2.toml``     ``views/1.5``
+1.6     n/a     netlist of 1.5 with the power  ``signoff/cuckoo_reg_power.toml``    ``views/1.6``
+                patch, new layout
 ======= ======= ============================== ==================================== ==============
 
 Figures that involve the SRAMs rest on their typical-only timing view and
 their stated power, and are estimates. In the target tables, "own" marks the
 project's own checks on the release's layout, which each section names.
+
+Release 1.6, power recovery (not yet released)
+----------------------------------------------
+
+.. image:: images/power.png
+   :width: 600
+
+Release 1.6 lays release 1.5's function out again for lower power, in 1.5's
+place at the chip. The RTL change is the patch ``eco/power.patch``, applied
+after ECO 1's and ECO 2's to a copy in ``build/power``, which puts clock
+gates on the register groups that hold in most cycles of the sustained
+stream (79 gates against 1.5's 23). The layout is the spare layout's flow
+from the floorplan on, with 1.5's pins, a tree of wider leaves, the scan
+chains stitched by clock leaf, the delay chain sized on the routed tree and
+a power recovery stage (``power/settings.tcl``). The specification's section
+"Power recovery (release 1.6)" describes the change, the analysis of 1.5's
+power is ``runs/power-analysis.rst``, and the record of the layout runs is
+``runs/power.rst``.
+
+Sign-off
+~~~~~~~~
+
+The power layout is signed off in its own configuration:
+``signoff run signoff/cuckoo_reg_power.toml`` gave ``SIGNOFF PASS`` with 31
+checks (run power-signoff-5, commit 7a91d6a), and ``make power-check-own``
+passed every own check (run power-check-own-1), with ``make
+power-check-bad`` failing as it must. ``.ci/run`` passed on a clean clone
+of e3385c0 in 21 min 6 s (run ci-1.6-1). The release itself, one
+uninterrupted ``make signoff`` of all seven configurations on a clean clone
+and the ``--release`` run, has not been made.
+
+Targets
+~~~~~~~
+
+The targets and their measured figures stand in the README's table, from
+runs power-signoff-5, power-check-own-1, power-whole-1 and ci-1.6-1.
+
+Open items
+~~~~~~~~~~
+
+- The release run (clean-clone ``make signoff`` and ``--release``) has not
+  been made.
+- No equivalence proof covers the patch against 1.5's RTL: every attempt
+  ended undecided, so the patch rests on the sign-off bench, the 13 runs of
+  1.5's regression and the assertion ``reset_settles``.
+- Sign-off's faults cannot target its goals check, so the fault that reads
+  1.5's layout as 1.6's is caught by equivalence, and the power goal's catch
+  of 1.5's layout is run power-baseline-1 (32.49 mW against 29.24 mW), as
+  ``signoff/pending`` says.
+- The tree's routed balance was undone in every run on the patched netlist,
+  and the skew at SS is 35.2 ps against 1.5's 28.3 ps.
+- The recovery made clock-to-output delays up to about 100 ps later at SS,
+  within the port budgets, and the timing models move by more than 5 ps in
+  3,056 values at SS (integration notes, "Power recovery (release 1.6)").
+- Mutants 27, 96, 101 and 103 survive. The same statements left survivors in
+  1.5's draw (``later_mask``, the kept means' load, ``gain_error_sat`` and
+  ``read_now``).
 
 Release 1.5, ECO 2
 ------------------
