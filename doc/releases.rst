@@ -53,7 +53,8 @@ The power layout is signed off in its own configuration:
 checks (run power-signoff-5, commit 7a91d6a), and ``make power-check-own``
 passed every own check (run power-check-own-1), with ``make
 power-check-bad`` failing as it must. ``.ci/run`` passed on a clean clone
-of e3385c0 in 21 min 6 s (run ci-1.6-1). The release itself, one
+of e3385c0 in 21 min 6 s beside other runs (run ci-1.6-1), and of ec4fb7c
+in 18 min 3 s (run ci-1.6-2). The release itself, one
 uninterrupted ``make signoff`` of all seven configurations on a clean clone
 and the ``--release`` run, has not been made.
 
@@ -61,7 +62,7 @@ Targets
 ~~~~~~~
 
 The targets and their measured figures stand in the README's table, from
-runs power-signoff-5, power-check-own-1, power-whole-1 and ci-1.6-1.
+runs power-signoff-5, power-check-own-1, power-whole-1 and ci-1.6-2.
 
 Open items
 ~~~~~~~~~~

@@ -137,6 +137,7 @@ power-signoff-5     7a91d6a   signed off       +21.4      0         +7.1      0 
 power-whole-1       7a91d6a   whole-run power  n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
 power-check-own-1   7a91d6a   own checks       n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
 ci-1.6-1            e3385c0   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
+ci-1.6-2            ec4fb7c   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the

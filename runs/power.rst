@@ -382,7 +382,8 @@ part ran the power copy's lock, design file and bench, the 13 runs of 1.5's
 regression with their expected failure, and the power layout's flow through
 global placement with its checks, equivalence (``EQUIVALENT (exit 0)``)
 and early sign-off. The commits after e3385c0 change the recovery stage,
-the expected failures, the views and the documents, none of which CI runs.
+the expected failures, the views and the documents, none of which CI runs. Run ci-1.6-2, on a clean clone of ec4fb7c, the head with every document
+of this record but this paragraph, passed in 18 min 3 s on an idle machine.
 
 Own checks
 ----------
