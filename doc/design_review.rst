@@ -85,8 +85,10 @@ First review
      - serious
      - The window holds 1 + 2 ceil((``LAG_COUNT`` - 1)/8) beats; the latency
        budget keeps a margin for the extra cycle.
-     - ``test=lags`` at 9 lanes only; the bench cannot override
-       ``LAG_COUNT``, so the 11-lane window is not run (open)
+     - ``test=lags`` at 9 lanes in sign-off; all 12 runs at 7 and 11 lanes
+       in ``make check-lanes`` (runs signoff-full-4 and release-1.0 to
+       release-1.5); the rejection of a peak on lane +5 at 11 lanes is not
+       exercised (testbench description, Not covered)
    * - 9
      - At 9 lanes a shift of 7.5 px peaks on an edge lane, which has no
        neighbour for the parabola.

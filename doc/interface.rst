@@ -49,9 +49,12 @@ A line is accepted on a beat with ``trans_in_valid`` and
 ``trans_in_line_start`` high when no accepted line is in progress, and it
 occupies the 256 cycles that begin with that beat. The reflected marks must
 equal the transmitted marks in every cycle. Each accepted line appears on both
-outputs exactly ``L`` = 312 cycles later as 256 consecutive valid beats, with
-``line_start`` on the first and ``swath_start`` on the first when the input
-line carried it. Lines may follow each other with no gap. The output never
+outputs as 256 consecutive valid beats, with ``line_start`` on the first and
+``swath_start`` on the first when the input line carried it. The latency ``L``
+= 312 cycles is counted between rising edges, from the edge that samples a
+beat to the edge that loads it into the output registers: beat ``b`` of a line
+whose first beat is at the inputs in cycle ``a`` is on the outputs in cycle
+``a + b + L + 1``. Lines may follow each other with no gap. The output never
 depends on the gap between lines.
 
 Fit record
@@ -70,18 +73,21 @@ bits      field  content
 [90]      flag   mark mismatch in the line
 [91]      flag   applied fit was clamped for the resampler
 [92]      flag   the line started a swath
-[93]      flag   means-only line: its shifts were not used
+[93]      flag   means-only line, whose shifts were not used: a swath
+                 start, the first line after ``rst_n``, or a line after a
+                 flagged line
 [94]      flag   a record was dropped since the previous record entered the queue
 [95]      flag   an update of this line saturated
 ========= ====== =============================================================
 
-The record of a line enters the queue 296 cycles after the line's first beat.
-The queue holds two records. ``fit_valid`` is high while the queue holds a
-record, and ``fit_data`` shows the oldest one and holds steady until it is
-taken. A record is taken at a rising edge with ``fit_valid`` and ``fit_ready``
-high. When a record arrives at a full queue, it enters only if the head is
-taken in the same cycle; otherwise it is dropped. Mask bits and the solver
-saturation flag are 0 in a flagged line.
+The record of a line whose first beat is at the inputs in cycle ``a`` enters
+the queue at the edge that ends cycle ``a + 296``, so ``fit_valid`` can first
+be high in cycle ``a + 297``. The queue holds two records. ``fit_valid`` is
+high while the queue holds a record, and ``fit_data`` shows the oldest one and
+holds steady until it is taken. A record is taken at a rising edge with
+``fit_valid`` and ``fit_ready`` high. When a record arrives at a full queue,
+it enters only if the head is taken in the same cycle; otherwise it is
+dropped. Mask bits and the solver saturation flag are 0 in a flagged line.
 
 Register port
 -------------
@@ -147,7 +153,8 @@ bit flag
 === ==========================================================================
 0   valid drop in an accepted line
 1   early line start in an accepted line
-2   mark mismatch in any cycle
+2   mark mismatch in any cycle, set at the second rising edge after the
+    edge that samples the beat, inside lines and outside them
 3   fit record dropped
 4   centered sample limited to [-127, 127] (line not means-only)
 5   lag accumulator saturated (enabled segment, line not means-only)
@@ -157,9 +164,10 @@ bit flag
 
 A write of 1 to a ``STATUS`` bit clears it. When a flag sets in the cycle of
 such a write, the flag stays set. A line's flags are set in ``STATUS`` by the
-time its record enters the queue. ``LINE_COUNT`` increments in the cycle after
-a line is accepted, ``ERROR_COUNT`` when a flagged line ends, and the offset
-behind ``FIT_OFFSET`` and ``DROP_COUNT`` when the record is written or dropped.
+time its record enters the queue. ``LINE_COUNT`` increments at the second
+rising edge after a line's acceptance edge, ``ERROR_COUNT`` when a flagged
+line ends, and the offset behind ``FIT_OFFSET`` and ``DROP_COUNT`` when the
+record is written or dropped.
 
 Line numbers from the swath start (release 1.5)
 -----------------------------------------------
@@ -205,8 +213,9 @@ a line without a swath start that samples the  the number before it plus 1
 bit as 1
 the bit cleared after a swath start            later lines go on from the last number, not
                                                from ``LINE_COUNT``
-a swath start in a flagged line (valid drop,   numbered 0; the line's flags and means-only flag
-early line start or mark mismatch)             are set as in any flagged line
+a swath start in a flagged line (valid drop,   numbered 0; its framing flags are set as in any
+early line start or mark mismatch)             flagged line, and its means-only flag as in any
+                                               swath start
 a swath start whose record is dropped at a     the record is dropped; the line after it is
 full queue                                     numbered 1 unless it starts a swath itself, so
                                                a later record still gives its place in the
@@ -257,19 +266,30 @@ case                                           outcome
 ============================================== ================================================
 a ``STATUS`` write of 1 in the cycle a flag    the flag stays set
 sets
-a configuration write that takes effect in     the line uses the old value, later lines the new
-the cycle of an accepted line start
+a configuration write that takes effect at a   the line uses the old value, later lines the new
+line's acceptance edge or later
 a fit record due while the queue is full       dropped, unless the head is taken in that cycle
 and the head is taken in that cycle            the record enters the queue
-a request while ``rst_n`` is asserted          it waits, and is carried out after the reset
+a request while the ``clk`` domain is in       it waits and is carried out in the cycle that
+reset                                          ends at the first edge out of reset, where its
+                                               register updates take effect; ``cfg_ack`` rises
+                                               2 to 6 ``cfg_clk`` cycles (12 for a ``FORGET``
+                                               write) after the first ``cfg_clk`` edge that
+                                               follows that edge. A request that reaches the
+                                               core later keeps its own timing
+an access whose access cycle ends one edge     carried out; a write is undone by the reset,
+before the first edge in reset (``rst_n`` low  and its ``cfg_ack`` rises before ``rst_n`` is
+at the pin, the domain not yet in reset)       released
+an access whose access cycle would end at the  not started; it is carried out after the reset
+first edge in reset                            as a request while the domain is in reset
 an access in progress when ``rst_n`` asserts   abandoned and carried out again after the reset
 a write whose ``cfg_ack`` rises before         undone by the reset
 ``rst_n`` is released
 ``cfg_rst_n`` while a request is in progress   carried out whole or not at all; ``cfg_ack`` and
                                                ``cfg_rdata`` are cleared
-a line start in the first cycle in which the   accepted
-``clk`` domain is out of reset (the third
-cycle after ``rst_n`` is first sampled high)
+a line start sampled at the first rising edge  accepted; a line start sampled at an earlier
+out of reset (the second edge after the one    edge is ignored
+that first samples ``rst_n`` high)
 two counters incremented in one cycle          each counts its own event; the order is free
 a record written or dropped at the edge that   the read returns the record before it and
 ends a ``FIT_OFFSET`` read's access cycle      captures that record's shear and line word; the

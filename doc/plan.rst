@@ -39,7 +39,9 @@ an accepted line when ``trans_in_valid`` and ``trans_in_line_start`` are both
 high and no accepted line is in progress. The accepted line then occupies
 exactly 256 cycles beginning with that beat, so that beat ``b`` of the line is
 the input of the ``b``-th cycle after it. A line start 256 cycles after an
-accepted one is therefore accepted as the next line.
+accepted one is therefore accepted as the next line. The line's acceptance
+edge is the rising ``clk`` edge that ends the cycle after the one in which its
+first beat is at the inputs.
 
 A line is *flagged* when any of the following occurs in one of its 256 cycles:
 
@@ -255,17 +257,20 @@ interpolation lanes produce one output beat per cycle.
 Outputs
 -------
 
-Both channels leave the block at latency ``L`` = 312 cycles: beat ``b`` of a
-line accepted with its first beat in cycle ``a`` appears on the outputs in
-cycle ``a + b + L``. For each of its 256 beats ``*_out_valid`` is high;
-``*_out_line_start`` is high on beat 0; ``*_out_swath_start`` is high on beat 0
-when the line's first beat carried ``trans_in_swath_start``.
-``trans_out_data`` is the transmitted input beat unchanged, and
-``refl_out_data`` is the resampled reflected beat (pixel ``x = 8b + m`` in bits
-[16m+15:16m]). In every other cycle the output marks and data are 0.
+Both channels leave the block at latency ``L`` = 312 cycles, counted between
+rising edges, from the edge that samples a beat to the edge that loads it into
+the output registers: beat ``b`` of a line accepted with its first beat at the
+inputs in cycle ``a`` is on the outputs in cycle ``a + b + L + 1``. For each
+of its 256 beats ``*_out_valid`` is high; ``*_out_line_start`` is high on beat
+0; ``*_out_swath_start`` is high on beat 0 when the line's first beat carried
+``trans_in_swath_start``. ``trans_out_data`` is the transmitted input beat
+unchanged, and ``refl_out_data`` is the resampled reflected beat (pixel
+``x = 8b + m`` in bits [16m+15:16m]). In every other cycle the output marks
+and data are 0.
 
-The fit record of a line is written into the fit queue in cycle ``a + F``
-with ``F`` = 296. Its contents are given in the interface specification. The
+The fit record of a line enters the fit queue at the edge that ends cycle
+``a + F``, with ``F`` = 296, so ``fit_valid`` can first be high in cycle
+``a + F + 1``. Its contents are given in the interface specification. The
 queue holds two records and drives ``fit_valid`` and ``fit_data`` from its
 head, so ``fit_valid`` never depends on ``fit_ready`` in the same cycle. A
 record that arrives when the queue is full and is not emptied in that cycle is
@@ -300,10 +305,10 @@ Configuration
 -------------
 
 Configuration registers are in the ``clk`` domain and are sampled once per
-line, at the cycle in which the line is accepted, and that copy travels with the
-line through every unit. A write that takes effect in the same cycle as a line
-is accepted applies from the next line. The 32-bit value written to ``FORGET``
-is taken as unsigned and clamped to [32,768, 65,536], and its reciprocal ``inv_lambda`` is computed by a
+line, at its acceptance edge, and that copy travels with the line through
+every unit. A write that takes effect at that edge applies from the next line.
+The 32-bit value written to ``FORGET`` is taken as unsigned and clamped to
+[32,768, 65,536], and its reciprocal ``inv_lambda`` is computed by a
 sequential divider in the register file. The write takes effect, for both
 values together, when the divider is done (34 cycles after the access starts),
 and the access is acknowledged then.
@@ -326,10 +331,11 @@ the fit queue, the output registers, the register file (to its reset values)
 and the counters are cleared. A line in progress is dropped and produces no
 further output and no fit record. The SRAM contents are not cleared, because a
 line reads only words written after it was accepted. A beat is taken only when
-the domain is out of reset at its own edge and the next one. No register
-access starts while the domain is in reset. The core's acknowledge is not
-cleared by ``rst_n``. An access in progress (a ``FORGET`` divide) is abandoned,
-and the waiting request is carried out after the reset ends.
+the domain is out of reset at its own edge, the edge that samples it, and the
+next one. No register access starts while the domain is in reset. The core's
+acknowledge is not cleared by ``rst_n``. An access in progress (a ``FORGET``
+divide) is abandoned, and the waiting request is carried out in the cycle that
+ends at the first edge out of reset.
 
 ``cfg_rst_n`` clears only the ``cfg_clk`` side of the register port: the
 request register, the acknowledge synchronizer, ``cfg_ack`` and ``cfg_rdata``.

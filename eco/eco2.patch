@@ -109,7 +109,7 @@ diff -ruN a/model/cuckoo_reg_model.py b/model/cuckoo_reg_model.py
      if not flagged:
          new_state = replace(new_state,
                              trans_means=tuple(segment_means(trans_samples)),
-@@ -654,6 +659,22 @@ def selftest():
+@@ -656,6 +661,22 @@ def selftest():
      check('flagged line record', dropped.record, FitRecord(0, 0, 2, 0, RECORD_VALID_DROP))
      check('after flagged line', dropped.state.after_break, True)
  

@@ -466,14 +466,16 @@ class Block:
             self.registers['STATUS'] |= STATUS_FIT_DROP
 
     def take_beat(self, edge, cycle):
+        # the mark flag passes the input register and a registered flag, in lines and outside them
+        if marks_differ(cycle):
+            self.schedule(edge + 2, 'STATUS', STATUS_MARK_MISMATCH)
         if self.line is None:
             if not (cycle['trans_valid'] and cycle['trans_line_start']):
-                if marks_differ(cycle):
-                    self.registers['STATUS'] |= STATUS_MARK_MISMATCH
                 return
             config = cycle.get('config') or reset_config(self.lag_count)
             self.line = Line(edge, cycle, config)
-            self.schedule(edge + 1, 'LINE_COUNT', 1)
+            # the acceptance edge is edge + 1, and the counter takes the registered acceptance an edge later
+            self.schedule(edge + 3, 'LINE_COUNT', 1)
         if self.line.take(cycle):
             self.finish_line(self.line)
             self.line = None
@@ -643,6 +645,13 @@ def selftest():
     check('output beat 255', outputs[6 + 255 + 312]['trans_out_data'] & 0xFFFF, 1255)
     check('record edge', (outputs[6 + 295]['fit_valid'], outputs[6 + 296]['fit_valid']), (0, 1))
     check('record data', outputs[6 + 296]['fit_data'], RECORD_MEANS_ONLY << 88)
+    start = [dict(idle, rst_n=0)] * 4 + [idle] * 2
+    line_start = dict(idle, trans_valid=1, trans_line_start=1, refl_valid=1, refl_line_start=1)
+    check('line count edge', [simulate(start + [line_start] + [idle] * n)[1]['LINE_COUNT'] for n in (2, 3)], [0, 1])
+    check('mark flag edge', [simulate(start + [dict(idle, refl_valid=1)] + [idle] * n)[1]['STATUS'] for n in (1, 2)],
+          [0, STATUS_MARK_MISMATCH])
+    check('mark flag in a line', [simulate(start + [line_start, dict(idle, trans_valid=1)] + [idle] * n)[1]['STATUS']
+                                  for n in (1, 2)], [0, STATUS_MARK_MISMATCH])
     check('final registers', final, dict(STATUS=0, LINE_COUNT=1, ERROR_COUNT=0, DROP_COUNT=0, FIT_OFFSET=0, FIT_SHEAR=0))
 
     passed = sum(results)
