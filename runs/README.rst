@@ -138,6 +138,7 @@ power-whole-1       7a91d6a   whole-run power  n/a        n/a       n/a       n/
 power-check-own-1   7a91d6a   own checks       n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
 ci-1.6-1            e3385c0   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
 ci-1.6-2            ec4fb7c   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
+event-cycles-1      43f20da   RTL probe, ports n/a        n/a       n/a       n/a       n/a    n/a          ``event-cycles.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
