@@ -80,6 +80,8 @@ Changes
   model before the change (3 of 79 checks). The same edits are carried into
   ECO 1's and ECO 2's patches, whose model sections were written again from
   the edited files; their RTL, bench and generator sections are unchanged.
+* The testbench description gives ``core_reset``'s line starts after
+  ``rst_n`` by edges, in the base file and in ECO 1's and ECO 2's patches.
 * The design review's finding 8 names the runs that cover the 11-lane window.
 
 Expected outputs
