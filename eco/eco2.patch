@@ -109,7 +109,7 @@ diff -ruN a/model/cuckoo_reg_model.py b/model/cuckoo_reg_model.py
      if not flagged:
          new_state = replace(new_state,
                              trans_means=tuple(segment_means(trans_samples)),
-@@ -656,6 +661,22 @@ def selftest():
+@@ -654,6 +659,22 @@ def selftest():
      check('flagged line record', dropped.record, FitRecord(0, 0, 2, 0, RECORD_VALID_DROP))
      check('after flagged line', dropped.state.after_break, True)
  
@@ -370,7 +370,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  ==================================== ===================================================================
  plusargs                             what the run covers
-@@ -87,7 +91,7 @@ plusargs                             what the run covers
+@@ -86,7 +90,7 @@ plusargs                             what the run covers
                                       ``FIT_OFFSET`` read and the reads of its captured words; both
                                       resets together in mid-line at their minimum lengths
  ``+test=gaps +seed=5``               gaps of 0, 1 and 256 cycles and swath starts on both cycle
@@ -379,7 +379,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``+test=framing +seed=6``            valid drop, early line start (also with valid low), each mark
                                       mismatch at the first, a middle and the last beat, errors outside
                                       lines; a valid drop at beat 240 and from beat 200 on lines with a
-@@ -113,6 +117,10 @@ plusargs                             what the run covers
+@@ -112,6 +116,10 @@ plusargs                             what the run covers
  ``+test=p_bound +seed=12``           44 lines with segment 4 alone at forgetting factor 0.98, past the
                                       point where P reaches its bound; back-to-back fit reads over 43
                                       of the lines, with the ``fit pairs`` line
@@ -390,7 +390,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ==================================== ===================================================================
  
  Fit record reads
-@@ -179,6 +187,111 @@ earlier capture, and a read whose ``cfg_ack`` rose must have captured and
+@@ -178,6 +186,111 @@ earlier capture, and a read whose ``cfg_ack`` rose must have captured and
  returned the record's offset. The run prints ``fit cuts`` with the number of
  cut reads that captured.
  
@@ -502,7 +502,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Other lane counts
  -----------------
  
-@@ -191,12 +304,12 @@ are in ``tests/cases/lanes_7`` and ``tests/cases/lanes_11``, and their
+@@ -190,12 +303,12 @@ are in ``tests/cases/lanes_7`` and ``tests/cases/lanes_11``, and their
  stimulus is read from ``tests/cases/<run>/``. They are those of release 1.0,
  which have no fit record list, so this bench fails on them.
  
@@ -518,7 +518,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Not covered
  -----------
-@@ -214,6 +327,17 @@ phase. The specification gives bit 94 for a record in the queue, and for a
+@@ -213,6 +326,17 @@ phase. The specification gives bit 94 for a record in the queue, and for a
  dropped record the bench expects ``FIT_LINE`` to carry bit 94 as the record
  would have had it in the queue.
  
