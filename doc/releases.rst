@@ -70,8 +70,10 @@ Open items
 - The release run (clean-clone ``make signoff`` and ``--release``) has not
   been made.
 - No equivalence proof covers the patch against 1.5's RTL: every attempt
-  ended undecided, so the patch rests on the sign-off bench, the 13 runs of
-  1.5's regression and the assertion ``reset_settles``.
+  ended undecided, the last two (runs eq-power-1 and eq-power-2,
+  ``runs/power.rst``) because the patch adds registers, so the patch rests
+  on the sign-off bench, the 13 runs of 1.5's regression and the assertion
+  ``reset_settles``.
 - Sign-off's faults cannot target its goals check, so the fault that reads
   1.5's layout as 1.6's is caught by equivalence, and the power goal's catch
   of 1.5's layout is run power-baseline-1 (32.49 mW against 29.24 mW), as

@@ -139,6 +139,10 @@ power-check-own-1   7a91d6a   own checks       n/a        n/a       n/a       n/
 ci-1.6-1            e3385c0   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
 ci-1.6-2            ec4fb7c   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
 event-cycles-1      43f20da   RTL probe, ports n/a        n/a       n/a       n/a       n/a    n/a          ``event-cycles.rst``
+eq-power-1          b45f550   equivalence,     n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
+                              inconclusive
+eq-power-2          b45f550   equivalence,     n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
+                              inconclusive
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the

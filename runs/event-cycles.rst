@@ -74,26 +74,31 @@ Changes
   bits and Where requests meet, give these cycles by edges. The swath table's
   row on a flagged swath start says which flags it takes.
 * The reference model places the ``LINE_COUNT`` increment at ``a + 3`` (was
-  ``a + 1``) and the ``STATUS`` mark flag at ``t + 2`` for a beat that edge
-  ``t`` samples, in lines and outside them (was edge ``t``, outside lines
-  only). Its self-test gains three checks of these edges, which fail on the
-  model before the change (3 of 79 checks). The same edits are carried into
-  ECO 1's and ECO 2's patches, whose model sections were written again from
-  the edited files; their RTL, bench and generator sections are unchanged.
-* The testbench description gives ``core_reset``'s line starts after
-  ``rst_n`` by edges, in the base file and in ECO 1's and ECO 2's patches.
+  ``a + 1``), and its self-test gains a check of that edge, which fails on
+  the model before the change (1 of 77 checks). Its description names the
+  acceptance edge, gives the new edge and states the block's edges for the
+  framing flags and the mark flag.
+* The model keeps the mark flag at the edge that samples the beat, outside
+  lines, and with the line's flags inside one, where the block sets it two
+  edges later. The sentence of the model's description that gives this edge,
+  and the testbench description's row on ``core_reset``'s line starts, lie
+  in the context of ECO 1's patch, which the lock keeps as released: an edit
+  of either, in the base file or in the patch, fails ``lock`` or stops the
+  patch from applying. A first edit of the patches in commits 212b308 to
+  b45f550 failed ``lock`` and is undone.
 * The design review's finding 8 names the runs that cover the 11-lane window.
 
 Expected outputs
 ----------------
 
-Regenerated from the changed models, every committed expected output is
-unchanged: ``make check-cases`` (48, 36 and 36 files at 9, 7 and 11 lanes,
-and the 60 files of ``tests/cases/eco1``) and ``make eco2-check-cases`` (the
-5 files of ``tests/cases/eco2``, and 1.1's files from 1.5's generator). ``make
-check-cases-bad`` and ``make eco2-check-cases-bad`` failed as they must. The
-bench compares ``STATUS`` and the counters after the last edge, and the model
-answers only fit-register reads in a run, so the moved events reach no file.
+Regenerated from the changed model and its patched copies, every committed
+expected output is unchanged: ``make check-cases`` (48, 36 and 36 files at 9,
+7 and 11 lanes, and the 60 files of ``tests/cases/eco1``) and ``make
+eco2-check-cases`` (the 5 files of ``tests/cases/eco2``, and 1.1's files from
+1.5's generator). ``make check-cases-bad`` and ``make eco2-check-cases-bad``
+failed as they must. The bench compares ``STATUS`` and the counters after the
+last edge, and the model answers only fit-register reads in a run, so the
+moved increment reaches no file.
 
 Not run
 -------

@@ -431,7 +431,16 @@ Open items
   (integration notes, "Power recovery (release 1.6)"), within the budgets.
 - The recovery's aim is taken back whole for an end just under it, which
   the list of aims works around.
-- No equivalence proof covers the patch against 1.5's RTL: every attempt
-  ended undecided (``build/power/notes.txt``), so the patch rests on the
-  testbench, the 13 runs of 1.5's regression and the assertion
-  ``reset_settles``.
+- No equivalence proof covers the patch against 1.5's RTL, so the patch
+  rests on the testbench, the 13 runs of 1.5's regression and the assertion
+  ``reset_settles``. The first attempts ended undecided, and their settings
+  were kept only in the build folder, which is gone. Two more at commit
+  b45f550, with jobs written outside the project, ended ``INCONCLUSIVE``
+  (exit 2) too. In run eq-power-1, 1.6's synthesized netlist against a
+  reference of 1.5's RTL, with clock gates read as enables and 1.6's
+  synthesis hints, found no partner for 3,673 registers, because the hints
+  name 1.6's RTL. In run eq-power-2, 1.5's synthesized netlist against 1.6's,
+  with registers paired, found five registers of the patch without a
+  partner (among them the resampler's ``fit_stage[1]`` and ``fit_stage[2]``
+  and the solver's ``state_moved_last``), beside the new clock gates. The
+  patch adds state, so a proof needs a sequential mode.
