@@ -197,37 +197,46 @@ count: later lines go on from the last number until the next ``rst_n``.
 stays the absolute count. A line that is not accepted (a line start inside
 an accepted line) has no number and changes none.
 
-============================================== ================================================
-case (``SWATH_LINES`` in release 1.5)          outcome
-============================================== ================================================
-a ``CONTROL`` write that takes effect before   the line samples the new ``SAMPLE_SHIFT`` and
-a swath start's acceptance edge                ``SWATH_LINES``
-a ``CONTROL`` write that takes effect at the   the line samples the old values, and the next
-acceptance edge or in the cycles after it      accepted line the new ones
-a swath start that samples the bit as 1,       numbered 0; the lines after it 1, 2 and so on
-followed by ordinary lines
-two or more swath starts back to back, each    each numbered 0, and the line after the last 1
-sampling the bit as 1
-a swath start that samples the bit as 0        the number before it plus 1
-a line without a swath start that samples the  the number before it plus 1
-bit as 1
-the bit cleared after a swath start            later lines go on from the last number, not
-                                               from ``LINE_COUNT``
-a swath start in a flagged line (valid drop,   numbered 0; its framing flags are set as in any
-early line start or mark mismatch)             flagged line, and its means-only flag as in any
-                                               swath start
-a swath start whose record is dropped at a     the record is dropped; the line after it is
-full queue                                     numbered 1 unless it starts a swath itself, so
-                                               a later record still gives its place in the
-                                               swath
-``rst_n`` with the bit set, in mid-traffic     clears the bit and the numbering: the next
-                                               accepted line is numbered 0 and later ones
-                                               count on from it, as in release 1.4
-``cfg_rst_n`` with the bit set, in             the bit and the numbering are unchanged; a
-mid-traffic                                    ``CONTROL`` write that it cuts is carried out whole
-                                               (both fields) or not at all
-the number reaching 0xFFFF                     the next line is numbered 0
-============================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case (``SWATH_LINES`` in release 1.5)
+     - outcome
+   * - a ``CONTROL`` write that takes effect before a swath start's
+       acceptance edge
+     - the line samples the new ``SAMPLE_SHIFT`` and ``SWATH_LINES``
+   * - a ``CONTROL`` write that takes effect at the acceptance edge or in
+       the cycles after it
+     - the line samples the old values, and the next accepted line the
+       new ones
+   * - a swath start that samples the bit as 1, followed by ordinary
+       lines
+     - numbered 0; the lines after it 1, 2 and so on
+   * - two or more swath starts back to back, each sampling the bit as 1
+     - each numbered 0, and the line after the last 1
+   * - a swath start that samples the bit as 0
+     - the number before it plus 1
+   * - a line without a swath start that samples the bit as 1
+     - the number before it plus 1
+   * - the bit cleared after a swath start
+     - later lines go on from the last number, not from ``LINE_COUNT``
+   * - a swath start in a flagged line (valid drop, early line start or
+       mark mismatch)
+     - numbered 0; its framing flags are set as in any flagged line, and
+       its means-only flag as in any swath start
+   * - a swath start whose record is dropped at a full queue
+     - the record is dropped; the line after it is numbered 1 unless it
+       starts a swath itself, so a later record still gives its place in
+       the swath
+   * - ``rst_n`` with the bit set, in mid-traffic
+     - clears the bit and the numbering: the next accepted line is
+       numbered 0 and later ones count on from it, as in release 1.4
+   * - ``cfg_rst_n`` with the bit set, in mid-traffic
+     - the bit and the numbering are unchanged; a ``CONTROL`` write that
+       it cuts is carried out whole (both fields) or not at all
+   * - the number reaching 0xFFFF
+     - the next line is numbered 0
 
 Reading a fit record
 --------------------
@@ -261,44 +270,58 @@ to 0 with an empty mask and no flags reads as 0 too.
 Where requests meet
 -------------------
 
-============================================== ================================================
-case                                           outcome
-============================================== ================================================
-a ``STATUS`` write of 1 in the cycle a flag    the flag stays set
-sets
-a configuration write that takes effect at a   the line uses the old value, later lines the new
-line's acceptance edge or later
-a fit record due while the queue is full       dropped, unless the head is taken in that cycle
-and the head is taken in that cycle            the record enters the queue
-a request while the ``clk`` domain is in       it waits and is carried out in the cycle that
-reset                                          ends at the first edge out of reset, where its
-                                               register updates take effect; ``cfg_ack`` rises
-                                               2 to 6 ``cfg_clk`` cycles (12 for a ``FORGET``
-                                               write) after the first ``cfg_clk`` edge that
-                                               follows that edge. A request that reaches the
-                                               core later keeps its own timing
-an access whose access cycle ends one edge     carried out; a write is undone by the reset,
-before the first edge in reset (``rst_n`` low  and its ``cfg_ack`` rises before ``rst_n`` is
-at the pin, the domain not yet in reset)       released
-an access whose access cycle would end at the  not started; it is carried out after the reset
-first edge in reset                            as a request while the domain is in reset
-an access in progress when ``rst_n`` asserts   abandoned and carried out again after the reset
-a write whose ``cfg_ack`` rises before         undone by the reset
-``rst_n`` is released
-``cfg_rst_n`` while a request is in progress   carried out whole or not at all; ``cfg_ack`` and
-                                               ``cfg_rdata`` are cleared
-a line start sampled at the first rising edge  accepted; a line start sampled at an earlier
-out of reset (the second edge after the one    edge is ignored
-that first samples ``rst_n`` high)
-two counters incremented in one cycle          each counts its own event; the order is free
-a record written or dropped at the edge that   the read returns the record before it and
-ends a ``FIT_OFFSET`` read's access cycle      captures that record's shear and line word; the
-                                               new record belongs to the next ``FIT_OFFSET`` read
-a ``FIT_SHEAR`` or ``FIT_LINE`` read after     0
-``rst_n`` with no ``FIT_OFFSET`` read since
-``rst_n`` between a ``FIT_OFFSET`` read and    the later reads return 0, and ``FIT_LINE`` of 0
-the ``FIT_SHEAR`` or ``FIT_LINE`` read         tells software to read from ``FIT_OFFSET`` again
-``cfg_rst_n`` during a ``FIT_OFFSET`` read     the capture is made if and only if the access was
-                                               carried out; later reads return the shear and
-                                               line word of that capture or of the one before
-============================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - outcome
+   * - a ``STATUS`` write of 1 in the cycle a flag sets
+     - the flag stays set
+   * - a configuration write that takes effect at a line's acceptance
+       edge or later
+     - the line uses the old value, later lines the new
+   * - a fit record due while the queue is full
+     - dropped, unless the head is taken in that cycle; then the record
+       enters the queue
+   * - a request while the ``clk`` domain is in reset
+     - it waits and is carried out in the cycle that ends at the first
+       edge out of reset, where its register updates take effect;
+       ``cfg_ack`` rises 2 to 6 ``cfg_clk`` cycles (12 for a ``FORGET``
+       write) after the first ``cfg_clk`` edge that follows that edge. A
+       request that reaches the core later keeps its own timing
+   * - an access whose access cycle ends one edge before the first edge
+       in reset (``rst_n`` low at the pin, the domain not yet in reset)
+     - carried out; a write is undone by the reset, and its ``cfg_ack``
+       rises before ``rst_n`` is released
+   * - an access whose access cycle would end at the first edge in reset
+     - not started; it is carried out after the reset as a request while
+       the domain is in reset
+   * - an access in progress when ``rst_n`` asserts
+     - abandoned and carried out again after the reset
+   * - a write whose ``cfg_ack`` rises before ``rst_n`` is released
+     - undone by the reset
+   * - ``cfg_rst_n`` while a request is in progress
+     - carried out whole or not at all; ``cfg_ack`` and ``cfg_rdata`` are
+       cleared
+   * - a line start sampled at the first rising edge out of reset (the
+       second edge after the one that first samples ``rst_n`` high)
+     - accepted; a line start sampled at an earlier edge is ignored
+   * - two counters incremented in one cycle
+     - each counts its own event; the order is free
+   * - a record written or dropped at the edge that ends a ``FIT_OFFSET``
+       read's access cycle
+     - the read returns the record before it and captures that record's
+       shear and line word; the new record belongs to the next
+       ``FIT_OFFSET`` read
+   * - a ``FIT_SHEAR`` or ``FIT_LINE`` read after ``rst_n`` with no
+       ``FIT_OFFSET`` read since
+     - 0
+   * - ``rst_n`` between a ``FIT_OFFSET`` read and the ``FIT_SHEAR`` or
+       ``FIT_LINE`` read
+     - the later reads return 0, and ``FIT_LINE`` of 0 tells software to
+       read from ``FIT_OFFSET`` again
+   * - ``cfg_rst_n`` during a ``FIT_OFFSET`` read
+     - the capture is made if and only if the access was carried out;
+       later reads return the shear and line word of that capture or of
+       the one before
