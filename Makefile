@@ -19,6 +19,8 @@ LAYOUT_SETTINGS_READS ?=
 export PLACEMENT_FROM ?=
 LAYOUT_LIMITS ?= signoff/$(DESIGN).limits.toml
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+# checks that each sign-off run runs at once (THREADS stays the layout tools' thread count)
+SIGNOFF_JOBS ?= $(THREADS)
 # synthesis and the equivalence check read one copy of the RTL, taken as synthesis starts
 RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
@@ -195,7 +197,7 @@ early: $(LAYOUT_DIR)/ci_checks.ok
 
 # sign-off of the RTL and its bench: lock, design, bench, coverage and mutants
 function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/function
 
 # every landing: the RTL checks, the expected outputs against a fresh run of their generator, the flow through
 # global placement with its own checks, the equivalence of its netlist with the RTL, the early sign-off of the
@@ -225,7 +227,7 @@ derivatives-ci: compact-global-place
 # database, with the expected failures of its own checks, and last of the power layout, laid out anew from the
 # power patch's netlist, with the expected failures of its own checks
 signoff: gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full
 	$(MAKE) check-own
 	$(MAKE) eco-signoff
 	$(MAKE) eco-check-own

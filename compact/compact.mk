@@ -26,7 +26,7 @@ compact-ci: $(ECO_NETLIST)
 	$(COMPACT_MAKE) ci-flow equivalence early
 
 compact-signoff: compact-views
-	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(THREADS) --out $(COMPACT_DIR)/signoff/full
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out $(COMPACT_DIR)/signoff/full
 
 # the project's own checks of the derivative's layout, with its outline's settings and limits
 compact-check-own: $(ECO_NETLIST)

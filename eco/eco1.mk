@@ -80,11 +80,11 @@ eco-views: $(ECO_LAYOUT)/final.gds
 
 # sign-off of the patched copy's RTL and bench
 eco-function: $(ECO_DIR)/design.json
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(ECO_DIR)/signoff/function
 
 eco-signoff: eco-views
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --out $(ECO_DIR)/signoff/full
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_DIR)/signoff/full
 
 # the project's own checks of the ECO's layout
 eco-check-own:

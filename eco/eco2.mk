@@ -38,7 +38,7 @@ $(ECO2_NETLIST): $(call stamp,eco2_rtl) $(call stamp,synthesis)
 
 # sign-off of the patched copy's RTL and bench
 eco2-function: $(ECO2_DIR)/design.json
-	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(ECO2_DIR)/signoff/function
 
 # stages on the routed database of release 1.4, each from the database of the one before
@@ -87,7 +87,7 @@ eco2-views: $(ECO2_LAYOUT)/final.gds
 # the layout starts from 1.4's database, so the patched design file and its synthesis, which sign-off reads,
 # are built here
 eco2-signoff: eco2-views $(ECO2_NETLIST)
-	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --out $(ECO2_DIR)/signoff/full
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_DIR)/signoff/full
 
 # the committed table of the spares that the change uses, as the edit writes it
 eco2-table: eco2-edit

@@ -64,6 +64,6 @@ eco2-check-cases-bad: $(ECO2_DIR)/design.json
 # 1.4's, and the expected failures of each
 .PHONY: eco2-ci
 eco2-ci: $(ECO2_DIR)/design.json
-	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/signoff/ci
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO2_DIR)/signoff/ci
 	$(MAKE) --no-print-directory eco2-regression eco2-regression-bad eco2-check-cases eco2-check-cases-bad eco2-models \
 	    eco2-models-bad

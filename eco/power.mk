@@ -38,7 +38,7 @@ $(POWER_NETLIST): $(call stamp,power_rtl) $(call stamp,synthesis)
 	@cat $(POWER_DIR)/synth/cells.rpt
 
 power-function: $(POWER_DIR)/design.json
-	$(SIGNOFF) run signoff/$(DESIGN)_power.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	$(SIGNOFF) run signoff/$(DESIGN)_power.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(POWER_DIR)/signoff/function
 
 # the thirteen runs of release 1.5, unchanged, on the patched RTL
@@ -62,7 +62,7 @@ power-regression-bad: $(POWER_DIR)/design.json
 # lock, design file and bench of the power configuration, the regression and its expected failure; the layout's
 # own landing checks are power-ci
 power-rtl-ci: $(POWER_DIR)/design.json
-	$(SIGNOFF) run signoff/$(DESIGN)_power.toml --only lock,design,bench -j $(THREADS) --out $(POWER_DIR)/signoff/ci
+	$(SIGNOFF) run signoff/$(DESIGN)_power.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(POWER_DIR)/signoff/ci
 	$(MAKE) --no-print-directory power-regression power-regression-bad
 
 # register loads of release 1.5's RTL and of the patched copy in the workload run, and the saving that the gates

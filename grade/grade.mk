@@ -12,7 +12,7 @@ $(GRADE_DIR)/design.json: $(ECO_DIR)/design.json $(call stamp,grade_design)
 
 # sign-off of the RTL and bench at 1.0 ns
 grade-function: $(GRADE_DIR)/design.json
-	$(SIGNOFF) run signoff/$(DESIGN)_1ghz.toml --only lock,design,bench -j $(THREADS) --out $(GRADE_DIR)/signoff/function
+	$(SIGNOFF) run signoff/$(DESIGN)_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff/function
 
 # the register-port tests at sixteen cfg_clk phases, beyond the twelve runs of the sign-off bench
 grade-phases: $(GRADE_DIR)/design.json
@@ -103,7 +103,7 @@ grade-views-commit: grade-views
 	cp $(GRADE_DIR)/views/$(DESIGN).lef $(foreach corner,SS TT FF,$(GRADE_DIR)/views/$(DESIGN)_$(corner).lib) $(GRADE_VIEWS_COMMITTED)/
 
 grade-signoff: grade-views $(GRADE_DIR)/design.json
-	$(SIGNOFF) run signoff/$(DESIGN)_1ghz.toml -j $(THREADS) --out $(GRADE_DIR)/signoff/full
+	$(SIGNOFF) run signoff/$(DESIGN)_1ghz.toml -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff/full
 
 # the project's own checks of the grade's layout, timed at its period
 grade-check-own:

@@ -55,7 +55,7 @@ power-ci: $(filter $(POWER_NETLIST),$(POWER_LAYOUT_NETLIST))
 	$(POWER_MAKE) ci-flow equivalence early
 
 power-signoff: power-views
-	$(SIGNOFF) run $(POWER_CONFIG) -j $(THREADS) --out $(POWER_DIR)/signoff/full
+	$(SIGNOFF) run $(POWER_CONFIG) -j $(SIGNOFF_JOBS) --out $(POWER_DIR)/signoff/full
 
 # the committed abstract and timing models of release 1.6
 POWER_VIEWS_COMMITTED = views/1.6

@@ -25,7 +25,7 @@ spares-ci: compact-global-place
 	$(SPARES_MAKE) ci-flow equivalence early
 
 spares-signoff: spares-views
-	$(SIGNOFF) run $(SPARES_CONFIG) -j $(THREADS) --out $(SPARES_DIR)/signoff/full
+	$(SIGNOFF) run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARES_DIR)/signoff/full
 
 # the committed table of the spare cells, as flow/spares.tcl writes it
 SPARES_TABLE = spares/spare_cells.csv
