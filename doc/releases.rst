@@ -644,6 +644,9 @@ spare layout (1.4)          the derivative laid out again from its global placem
 ECO 2 (1.5)                 the metal-only change on the spare layout's routed database, its
                             views, its full sign-off, ``make eco2-check-own`` and ``make
                             eco2-check-bad``
+power layout (1.6)          the power patch on ECO 2's patched copy and its synthesis, a new
+                            layout with 1.5's pins, its views, its full sign-off, ``make
+                            power-check-own`` and ``make power-check-bad``
 =========================== ================================================================
 
 The project's own checks are these:
@@ -664,6 +667,9 @@ target                           checks
 ``make eco2-check-own``          the same on ECO 2's layout, with the spare check and its
                                  table of used spares, the clock net listing and the
                                  comparison of the timing models with 1.4's
+``make power-check-own``         the same on the power layout, with the spare check, the
+                                 comparison of the spare table and the comparison of the
+                                 timing models with 1.5's
 ``make check-own-bad``           each own check failing on a damaged input, with ``make
                                  check-clocks-mean-bad`` and ``make check-period-bad``
 ``make grade-route-check-bad``   the grade's routed timing gate failing on release 1.1's
@@ -672,6 +678,9 @@ target                           checks
                                  missing cluster and a spare flop out of its chain
 ``make eco2-check-bad``          the spare check without the table of used spares, the clock
                                  net listing on a moved clock wire and the model comparison
+                                 on a damaged model, each failing
+``make power-check-bad``         the spare check on a floating spare input, a missing cluster
+                                 and a spare flop out of its chain, and the model comparison
                                  on a damaged model, each failing
 ================================ ============================================================
 
@@ -686,8 +695,9 @@ RTL, the early sign-off of the placed design, and the floorplan check's
 expected failure. It also runs lock, design and bench of ECO 2's patched
 copy with its regression, the regeneration check of its expected outputs and
 the comparison of the timing models, each with its expected failure (``make
-eco2-ci``). For the compact derivative and the spare layout it runs their
-locked limits, their flow through global placement (and for the spare
-layout its spare step, from the derivative's global placement) with the same
-checks, the equivalence of their placed netlists with 1.1's RTL and their
-early sign-off (``make compact-ci`` and ``make spares-ci``, side by side).
+eco2-ci``). For the power copy it runs lock, design and bench with the 13
+runs of 1.5's regression and its expected failure (``make power-rtl-ci``),
+and beside them its locked limits and its flow through global placement
+with the same checks, equivalence and early sign-off (``make power-ci``).
+The compact derivative's and the spare layout's placements left CI for the
+power copy's, and ``make signoff`` still builds and signs them off.
