@@ -48,15 +48,18 @@ power is ``runs/power-analysis.rst``, and the record of the layout runs is
 Sign-off
 ~~~~~~~~
 
-The power layout is signed off in its own configuration:
-``signoff run signoff/cuckoo_reg_power.toml`` gave ``SIGNOFF PASS`` with 31
-checks (run power-signoff-5, commit 7a91d6a), and ``make power-check-own``
-passed every own check (run power-check-own-1), with ``make
-power-check-bad`` failing as it must. ``.ci/run`` passed on a clean clone
-of e3385c0 in 21 min 6 s beside other runs (run ci-1.6-1), and of ec4fb7c
-in 18 min 3 s (run ci-1.6-2). The release itself, one
-uninterrupted ``make signoff`` of all seven configurations on a clean clone
-and the ``--release`` run, has not been made.
+The power layout is signed off in its own configuration: ``signoff run
+signoff/cuckoo_reg_power.toml`` gave ``SIGNOFF PASS`` with 31 checks (run
+power-signoff-5, commit 7a91d6a), and ``make power-check-own`` passed every
+own check (run power-check-own-1), with ``make power-check-bad`` failing as it
+must. ``.ci/run`` passed on a clean clone of e3385c0 in 21 min 6 s beside
+other runs (run ci-1.6-1), and of ec4fb7c in 18 min 3 s (run ci-1.6-2), and of
+b5c2272 and c75b068 in 19 min 24 s and 19 min 35 s beside a sign-off run (runs
+ci-1.6-3 and ci-1.6-4). The release itself, one uninterrupted ``make signoff``
+of all seven configurations on a clean clone and the ``--release`` run, has
+not been made. A clean clone of commit b5c2272 signed off releases 1.0 to 1.5
+again with every own check passing and was stopped before the power layout's
+sign-off (run release-1.6-a, ``runs/release-1.6-a.rst``).
 
 Targets
 ~~~~~~~
@@ -68,7 +71,8 @@ Open items
 ~~~~~~~~~~
 
 - The release run (clean-clone ``make signoff`` and ``--release``) has not
-  been made.
+  been made whole: run release-1.6-a stopped after six of seven
+  configurations, and the whole run takes about five and a half hours here.
 - No equivalence proof covers the patch against 1.5's RTL: every attempt
   ended undecided, the last two (runs eq-power-1 and eq-power-2,
   ``runs/power.rst``) because the patch adds registers, so the patch rests

@@ -143,6 +143,12 @@ eq-power-1          b45f550   equivalence,     n/a        n/a       n/a       n/
                               inconclusive
 eq-power-2          b45f550   equivalence,     n/a        n/a       n/a       n/a       n/a    n/a          ``power.rst``
                               inconclusive
+ci-1.6-3            b5c2272   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``release-1.6-a.rst``
+release-1.6-a       b5c2272   clean clone,     n/a        n/a       n/a       n/a       n/a    n/a          ``release-1.6-a.rst``
+                              1.0 to 1.5
+                              signed off,
+                              stopped
+ci-1.6-4            c75b068   CI, clean clone  n/a        n/a       n/a       n/a       n/a    n/a          ``release-1.6-a.rst``
 =================== ========= ================ ========== ========= ========= ========= ====== ============ ==========================
 
 Area is the core area for a layout run, and the standard-cell area for the
